@@ -25,7 +25,7 @@ module altair_map #(
   input  logic        axi_rready,
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
-  output logic        axi_phase,
+  output logic        axi_clk_out,
   output logic        irq,
 
   input  logic        test_mode,
@@ -36,6 +36,7 @@ module altair_map #(
 
   logic [1:0]          reset_stage;
   logic                reset;
+  logic                release_edge;
   logic                axi_clk;
   logic                axi_tick;
 
@@ -104,22 +105,28 @@ module altair_map #(
 
   // reset pipeline
   // two stages on rst_n and the reset register, so that the logic sees its
-  // last reset at edge E + 2 together with the last forced axi_clk edge
+  // last reset at edge E + 2, where the divider's phase is also set
   always_ff @(posedge clk) begin
     reset_stage <= {reset_stage[0], rst_n};
     reset <= ~reset_stage[1];
   end
 
+  // the core edge at which the reset register clears
+  assign release_edge = reset & reset_stage[1];
+
+  // the forwarded axi clock, on its own branch of the divider's tree
+  assign axi_clk_out = axi_clk;
+
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
   amap_clock_gen u_clock_gen (
-    .clk       (clk),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .axi_clk   (axi_clk),
-    .axi_tick  (axi_tick)
+    .clk          (clk),
+    .release_edge (release_edge),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .axi_clk      (axi_clk),
+    .axi_tick     (axi_tick)
   );
 
   amap_axi_regs u_axi_regs (
@@ -145,7 +152,6 @@ module altair_map #(
     .axi_rready        (axi_rready),
     .axi_rdata         (axi_rdata),
     .axi_rresp         (axi_rresp),
-    .axi_phase         (axi_phase),
     .irq               (irq),
     .cfg_offset0       (cfg_offset0),
     .cfg_offset1       (cfg_offset1),

@@ -21,7 +21,6 @@ module amap_axi_regs (
   input  logic         axi_rready,
   output logic [31:0]  axi_rdata,
   output logic [1:0]   axi_rresp,
-  output logic         axi_phase,
   output logic         irq,
   output logic [5:0]   cfg_offset0,
   output logic [5:0]   cfg_offset1,
@@ -352,10 +351,8 @@ module amap_axi_regs (
       axi_rvalid <= 1'b0;
       axi_rresp <= RespOkay;
       axi_rdata <= 32'd0;
-      axi_phase <= 1'b0;
       irq <= 1'b0;
     end else begin
-      axi_phase <= ~axi_phase;
       irq <= |(int_status_next & int_enable_next);
       write_ready <= ~write_ready & axi_awvalid & axi_wvalid & ~write_pending & ~axi_bvalid;
       read_ready <= ~read_ready & axi_arvalid & ~read_pending & ~axi_rvalid;

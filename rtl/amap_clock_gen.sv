@@ -1,6 +1,6 @@
 module amap_clock_gen (
   input  logic clk,
-  input  logic reset,
+  input  logic release_edge,
   input  logic test_mode,
   input  logic scan_en,
   output logic axi_clk,
@@ -8,26 +8,31 @@ module amap_clock_gen (
 );
 
   logic toggle;
-  logic force_open;
+  logic open_gate;
 
-  // clear in reset, so the core edge after the release is skipped and
-  // axi_clk keeps a fixed phase to the reset pipeline
+  // The divider runs through reset, so axi_clk never pulses less than two
+  // core periods apart. Its phase is set once, at the core edge that releases
+  // the internal reset: the toggle is cleared there, so the next core edge is
+  // skipped and the one after it passes. Where the toggle was already about
+  // to clear, nothing changes; where it was about to set, one axi_clk period
+  // lasts three core periods. No period is ever shortened.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (release_edge)
       toggle <= 1'b0;
     else
       toggle <= ~toggle;
   end
 
-  assign force_open = reset | test_mode;
+  // shift and capture modes clock the slave on every core edge
+  assign open_gate = toggle | test_mode;
 
-  // the gate's own enable
-  assign axi_tick = toggle | force_open;
+  // the gate's own enable: the next core edge is an axi_clk edge
+  assign axi_tick = open_gate;
 
   amap_clock_gate u_divider (
     .clk         (clk),
     .enable      (toggle),
-    .force_open  (force_open),
+    .force_open  (test_mode),
     .test_enable (scan_en),
     .gated_clk   (axi_clk)
   );

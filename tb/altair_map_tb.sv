@@ -24,7 +24,7 @@ module altair_map_tb;
   logic axi_rready;
   wire [31:0] axi_rdata;
   wire [1:0] axi_rresp;
-  wire axi_phase;
+  wire axi_clk_out;
   wire irq;
   logic test_mode;
   logic scan_en;
@@ -54,7 +54,7 @@ module altair_map_tb;
     .axi_rready  (axi_rready),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
-    .axi_phase   (axi_phase),
+    .axi_clk_out (axi_clk_out),
     .irq         (irq),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -98,7 +98,6 @@ module altair_map_tb;
     bench.pin_rvalid = axi_rvalid;
     bench.pin_rdata = axi_rdata;
     bench.pin_rresp = axi_rresp;
-    bench.pin_axi_phase = axi_phase;
     bench.pin_irq = irq;
     bench.tick();
     drive_pins();

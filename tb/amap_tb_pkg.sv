@@ -222,7 +222,6 @@ package amap_tb_pkg;
     bit pin_rvalid;
     logic [31:0] pin_rdata;
     logic [1:0] pin_rresp;
-    bit pin_axi_phase;
     bit pin_irq;
 
     // reset sequencing
@@ -249,7 +248,6 @@ package amap_tb_pkg;
     bit obs_rvalid;
     int obs_rdata;
     int obs_rresp;
-    bit obs_axi_phase;
     bit obs_irq;
     bit prev_smp_ready;
     bit prev_awready;
@@ -260,7 +258,6 @@ package amap_tb_pkg;
     bit prev_rvalid;
     int prev_rdata;
     int prev_rresp;
-    bit prev_axi_phase;
     bit prev_irq;
 
     // axi master
@@ -450,7 +447,6 @@ package amap_tb_pkg;
       obs_rvalid = pin_rvalid;
       obs_rdata = int'(pin_rdata);
       obs_rresp = int'(pin_rresp);
-      obs_axi_phase = pin_axi_phase;
       obs_irq = pin_irq;
     endfunction
 
@@ -464,7 +460,6 @@ package amap_tb_pkg;
       prev_rvalid = obs_rvalid;
       prev_rdata = obs_rdata;
       prev_rresp = obs_rresp;
-      prev_axi_phase = obs_axi_phase;
       prev_irq = obs_irq;
     endfunction
 
@@ -501,10 +496,6 @@ package amap_tb_pkg;
       bit ready_low;
       ready_low = reset_seen || reset_seen_before;
 
-      if (obs_axi_phase != phase_model)
-        fail($sformatf("axi_phase is %0d after edge E + %0d, expected %0d", obs_axi_phase, cycle - release_edge,
-                       phase_model));
-
       if (ready_low) begin
         if (obs_smp_ready)
           fail("smp_ready high during reset");
@@ -520,8 +511,7 @@ package amap_tb_pkg;
       if (!edge_is_axi && !reset_seen) begin
         if (obs_awready != prev_awready || obs_wready != prev_wready || obs_arready != prev_arready
             || obs_bvalid != prev_bvalid || obs_bresp != prev_bresp || obs_rvalid != prev_rvalid
-            || obs_rdata != prev_rdata || obs_rresp != prev_rresp || obs_irq != prev_irq
-            || obs_axi_phase != prev_axi_phase)
+            || obs_rdata != prev_rdata || obs_rresp != prev_rresp || obs_irq != prev_irq)
           fail("an axi_clk output changed on a core edge that is not an axi_clk edge");
       end
 
@@ -3350,7 +3340,6 @@ package amap_tb_pkg;
       obs_rvalid = 0;
       obs_rdata = 0;
       obs_rresp = 0;
-      obs_axi_phase = 0;
       obs_irq = 0;
       save_observation();
       fabric_level = 0;
@@ -3363,7 +3352,6 @@ package amap_tb_pkg;
       pin_rvalid = 0;
       pin_rdata = 0;
       pin_rresp = 0;
-      pin_axi_phase = 0;
       pin_irq = 0;
       stopping = 0;
 

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 cells
-cells = 100000
+# ceiling at twice the corrected estimate of 34,000 cells
+cells = 68000
 
 [limits]
 ir_drop_pct = 3.0
@@ -19,8 +19,9 @@ modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.035]
 
+# axi_clk and its forwarded copy axi_clk_out
 [[timing.clock]]
-name = "axi_clk"
+name = "axi_clk*"
 modes = ["func"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.070]
@@ -38,7 +39,7 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# axi4-lite, axi_phase and interrupt, north edge
+# axi4-lite, forwarded axi clock and interrupt, north edge
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
@@ -54,3 +55,9 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_pairs_per_64_cycles"
 min = 48.0
+
+# outline frozen with the rtl: 168.48 x 112.32 um at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18923.0
+max = 18924.5

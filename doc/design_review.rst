@@ -160,15 +160,80 @@ a directed test.
    * - 3
      - ``axi_phase`` toggles alike in both phases, so a reset released on the
        wrong core edge is not seen, and AXI paths lose half their period.
-     - Not fixed in the design, because the port list is fixed. The
-       specification and the integration notes require ``rst_n`` to be
-       released on a fabric 400 MHz edge and define the first ``axi_clk``
-       edge after reset. A forwarded ``axi_clk`` output would let the bridge
-       check the phase, and stays an open weakness.
-     - ``reset`` run (reset timing of ``axi_phase``).
+     - ``axi_phase`` is replaced by the forwarded clock ``axi_clk_out``
+       (DR-14, DR-15 below). The integration notes say how the bridge uses it
+       to meet or check the release rule.
+     - ``reset`` run and the review of the changes below.
    * - 4
      - After a stop the filling set can't be read, and a swap requested
        then waits for a window that never comes.
      - With no run active and the drain complete, a swap takes effect at
        once. A swap pending at a stop completes during the drain.
      - ``drain_swap`` run.
+
+Review of the changes after the first sign-off
+----------------------------------------------
+
+The forwarded AXI clock, clock gating throughout and the late change were
+reviewed in the same way before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-14
+     - serious
+     - The divider's gate was forced open in reset, so with a minimum reset
+       ``axi_clk`` rose on every core edge from two edges after ``rst_n``
+       fell to two after it rose, eight pulses 1.25 ns apart. A bridge
+       clocked from ``axi_clk_out`` and timed for 2.5 ns would see them.
+     - The divider keeps dividing through reset. Its phase is set once, at
+       the release, which can lengthen one period but never shorten one.
+       The minimum reset holds at least four ``axi_clk`` edges.
+     - Spacing check of ``axi_clk_out`` edges in every bench run, from a
+       random start, through the reset sweep and release. Four-state reset
+       check of ``axi_clk_out``.
+   * - DR-15
+     - serious
+     - AXI budgets counted from the mean register arrival while the bridge
+       is clocked from the pin. At the slow corner an output that meets its
+       budget from the mean would miss a bridge clocked from a pin 37 to 80
+       ps earlier, and input hold would lose about 25 ps at the fast corner.
+     - AXI and ``irq`` port delays count from ``axi_clk_out`` at its pin.
+       ``axi_clk_out`` is in no output-delay list, in either mode, and its
+       branch is balanced to the mean ``axi_clk`` register arrival.
+     - Sign-off setup and hold on the AXI ports at every corner. The clock
+       report's pin and mean arrivals at every corner.
+   * - DR-16
+     - minor
+     - A window's last decoded steps reach the histogram increment about 15
+       cycles after its backward read, after the fill set has moved at the
+       period start, so an overflow flag qualified by "set is filling" would
+       miss a saturation in the released set.
+     - The late change sets a set's flag from the increment's own set tag,
+       with no other condition.
+     - The late change's bench case in which a full-scale counter is hit by
+       the last decoded step before a swap.
+   * - DR-17
+     - minor
+     - The planned size given to sign-off allows 1.5 times itself, so a
+       ceiling of 68,000 cells allows 102,000.
+     - None. The ceiling is twice the corrected estimate of 34,000 by rule,
+       because synthesis settings alone move the count by half.
+     - The cell count of each synthesis in the run records.
+   * - DR-18
+     - minor
+     - A gate for an ``axi_clk`` group at the core gates' depth takes
+       ``clk`` and an enable from ``axi_awvalid`` and ``axi_wvalid``, which
+       arrive about 1.5 ns after the ``axi_clk`` edge, and is checked at the
+       next core edge, about 250 ps short.
+     - Gates of ``axi_clk`` groups sit below the divider at the AXI tap,
+       clocked by ``axi_clk``, and their branches are balanced against
+       ``core_clk``.
+     - Clock report skew and insertion at every corner, and setup on the
+       gate enables in sign-off.

@@ -23,28 +23,42 @@ fabric clock                       the bridge's 400 MHz clock must come from the
 ``rst_n`` length                   at least 8 ``clk`` cycles low
 =================================  ===========================================================
 
-The block divides ``clk`` by two internally for its AXI4-Lite slave.
-The phase of that division is set only by the release of ``rst_n``, so the
-release rule above is what makes the block's ``axi_clk`` edges coincide with
-the bridge's.
-``axi_phase`` toggles on every ``axi_clk`` edge and shows that the divider
-runs, but it looks the same in both phases to a 400 MHz register, so it
-cannot detect a release on the wrong edge.
-Integration must therefore check the release rule in its own reset
-sequencing and timing.
+The block divides ``clk`` by two internally for its AXI4-Lite slave and
+forwards the divided clock on ``axi_clk_out``.
+The divider runs through reset, so ``axi_clk_out`` never rises less than
+2.5 ns apart, and its phase is set once, at the release of the internal
+reset, which can lengthen one period to 3.75 ns.
+The interface description gives its edges in reset and in test mode.
+
+The bridge should clock its block-side registers from ``axi_clk_out``.
+The AXI port budgets count from that pin, so the transfers then meet timing
+whatever the divider's phase.
+The release rule above decides only the phase between ``axi_clk_out`` and
+the fabric's 400 MHz clock.
+With the rule met the two rise on the same ``clk`` edge, and the bridge can
+pass data between them as one synchronous domain.
+With a release on the wrong edge they are 1.25 ns apart.
+The rule is met by construction where ``rst_n`` is released by a flop on the
+fabric's 400 MHz clock, timed to ``clk``.
+The SoC's timing of its reset sequence checks it, and a simulation of that
+sequence must see the first ``axi_clk_out`` edge after the release (``E + 4``)
+on a rising edge of the fabric clock.
+A bridge that cannot ensure the rule must cross from ``axi_clk_out`` to its
+own clock as between clocks of one frequency and unknown phase.
 
 Port timing
 -----------
 
-===============================  ==============  ============  ===============================
-ports                            clock           budget        minimum external delay
-===============================  ==============  ============  ===============================
-``smp_*``                        ``core_clk``    0.5 ns        0
-``axi_*``, ``axi_phase``,        ``axi_clk``     1.25 ns       0
-``irq``
-===============================  ==============  ============  ===============================
+===============================  ===============  ============  ===============================
+ports                            clock            budget        minimum external delay
+===============================  ===============  ============  ===============================
+``smp_*``                        ``core_clk``     0.5 ns        0
+``axi_*``, ``irq``               ``axi_clk_out``  1.25 ns       0
+===============================  ===============  ============  ===============================
 
-Budgets count from the mean clock arrival at the block's port registers.
+The sample link budget counts from the mean clock arrival at the block's
+port registers, and the AXI budget from the rising edge of ``axi_clk_out``
+at its pin, as for any forwarded clock.
 ``smp_ready`` and every AXI output are driven by flops.
 
 Test

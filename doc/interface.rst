@@ -34,7 +34,7 @@ port                   dir   width  edge    clock       use
 ``axi_rready``         in    1      north   axi_clk     read data ready
 ``axi_rdata``          out   32     north   axi_clk     read data
 ``axi_rresp``          out   2      north   axi_clk     read response
-``axi_phase``          out   1      north   axi_clk     toggles on every ``axi_clk`` edge after reset
+``axi_clk_out``        out   1      north   (clock)     forwarded ``axi_clk``, rising every 2.5 ns
 ``irq``                out   1      north   axi_clk     interrupt, active high, level
 ``test_mode``          in    1      south   (static)    1 in shift mode, 0 in functional mode
 ``scan_en``            in    1      south   (static)    1 in shift mode, 0 in functional mode
@@ -42,13 +42,38 @@ port                   dir   width  edge    clock       use
 ``scan_out``           out   8      south   scan_clk    scan chain outputs
 =====================  ====  =====  ======  ==========  ===================================================
 
-The sample link budget is 0.5 ns inside the block and the AXI, ``axi_phase``
-and ``irq`` budget is 1.25 ns, counted from the mean clock arrival at the
-registers, with a minimum external delay of 0.
+The sample link budget is 0.5 ns inside the block, counted from the mean
+clock arrival at the registers.
+The AXI and ``irq`` budget is 1.25 ns, counted from the rising edge of
+``axi_clk_out`` at its pin.
+Both have a minimum external delay of 0.
 Drivers and loads are stated in the sign-off configuration and the
 constraints.
 In functional mode ``scan_out`` carries the last flop of each chain and has
 no defined value.
+
+Forwarded AXI clock
+-------------------
+
+``axi_clk_out`` is ``axi_clk`` at the north edge.
+In functional mode it rises on every second rising edge of ``clk`` and is
+high for the high phase of that ``clk`` pulse.
+The divider keeps running through reset, so the rising edges are never less
+than 2.5 ns apart.
+At the core edge that releases the internal reset (``E + 2`` in the
+specification's reset timing) the divider's phase is set, and the next rising
+edges are ``E + 4``, ``E + 6`` and so on.
+The period that ends at ``E + 4`` lasts 2.5 ns or 3.75 ns.
+Before the first release after power-up the phase is arbitrary, and in a
+four-state simulation ``axi_clk_out`` is unknown until then.
+In shift and capture modes (``test_mode`` at 1) it carries every pulse of
+``clk``.
+
+Every AXI input is sampled, and every AXI output and ``irq`` changes, only at
+a rising edge of ``axi_clk_out``.
+In reset the AXI outputs and ``irq`` go low at the first rising edge of
+``axi_clk_out`` that sees the internal reset, which can be one core cycle
+after ``smp_ready`` goes low.
 
 Sample link
 -----------
@@ -140,7 +165,7 @@ STOP       stops the run, keeps the window being written if it is           neve
                                                                             or draining
 CLEAR      zeroes the 1,024 counters of the set that firmware may access,   while CLEAR_BUSY or
            in 128 cycles                                                    SWAP_PENDING
-SWAP       requests a swap, taken at the next period start with no clear   never; no effect
+SWAP       requests a swap, taken at the next period start with no clear    never; no effect
            running, or at once when no run is active; raises SWAP_DONE      while SWAP_PENDING
 =========  ===============================================================  ===================
 

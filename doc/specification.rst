@@ -263,12 +263,21 @@ clock          mode      period     source
 
 ``axi_clk`` is synchronous to ``core_clk`` and rises on every second core
 edge.
+It is high for the high phase of the ``clk`` pulse that the gate passes
+(625 ps in every 2.5 ns).
 Logic on ``core_clk`` that exchanges data with logic on ``axi_clk`` is timed
 as one domain.
 Commands from the register slave act in the single core cycle that ends on an
 ``axi_clk`` edge.
 Events raised on ``core_clk`` for the slave set sticky bits that the slave
 reads as levels and firmware clears.
+
+``axi_clk_out`` carries ``axi_clk`` to the north edge as a forwarded clock,
+from a branch of the divider's tree of its own, so that the fabric bridge can
+clock its block-side registers from it.
+The AXI and ``irq`` port budgets count from its rising edge at the pin.
+In functional mode its rising edges are never less than 2.5 ns apart, during
+and after reset included.
 
 Reset
 ~~~~~
@@ -277,26 +286,36 @@ Reset
 It passes through a three-stage register pipeline and then resets the logic
 of both clocks together, synchronously.
 There is no reset of one clock alone.
-While the internal reset is active, every clock gate is forced open and the
-divider passes every pulse, so every register sees clock edges.
+While the internal reset is active, every ``core_clk`` gate is forced open.
+The divider keeps dividing through reset, so ``axi_clk`` logic sees reset on
+every second core edge.
+
+Let ``A`` be the first core edge at which ``rst_n`` is sampled low.
+``core_clk`` logic sees reset from ``A + 3`` on, and ``axi_clk`` logic from
+its first edge at or after ``A + 3``, which is ``A + 3`` or ``A + 4``.
 
 Let ``E`` be the first core edge at which ``rst_n`` is sampled high.
-The internal reset is released at ``E + 2``.
-``axi_clk`` rises on every core edge up to and including ``E + 2``, and then
-on ``E + 4``, ``E + 6`` and so on.
+The internal reset is released at ``E + 2``, the last edge at which the logic
+sees reset.
+The divider's phase is set once, at that edge: its toggle is cleared there,
+whatever its value, so ``axi_clk`` does not rise at ``E + 3`` and rises at
+``E + 4``, ``E + 6`` and so on.
+Before the release ``axi_clk`` rose either at ``E + 2`` or at ``E + 1``, so
+the period that ends at ``E + 4`` lasts two or three core periods and is never
+shortened.
 The first ``axi_clk`` edge at which the logic sees no reset is ``E + 4``.
-``axi_phase`` is 0 in reset and toggles on every ``axi_clk`` edge from ``E +
-4`` on.
+Before the first release after power-up the divider's phase is arbitrary.
 So that the block's ``axi_clk`` edges coincide with the fabric bridge's
 400 MHz edges, ``rst_n`` must first be sampled high on a core edge that is
 also a rising edge of the fabric's 400 MHz clock.
-Integration checks this, since ``axi_phase`` toggles alike in both phases.
+The integration notes describe how the bridge meets or checks this rule with
+``axi_clk_out``.
 
 The minimum reset length is 8 core cycles (``rst_n`` low at 8 consecutive
 core edges).
-That covers the three pipeline stages, two ``axi_clk`` edges under reset
-and the reset of every register.
-While the internal reset is active,
+That covers the three pipeline stages and at least four ``axi_clk`` edges
+under reset, whatever the divider's phase, and the reset of every register.
+While the logic of each clock sees reset,
 ``smp_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low,
 and ``axi_bvalid``, ``axi_rvalid`` and ``irq`` are low.
 
@@ -404,21 +423,21 @@ signal                 width      meaning
 The sequencer drives the detector with two sample streams, each word in the
 cycle after the bank returns it:
 
-=====================  ============  =====================================================================
-signal                 width         meaning
-=====================  ============  =====================================================================
-``fwd_valid``          1             a forward step
-``fwd_first``          1             step 0, take ``A[0] = 0``
-``fwd_half``, ``fwd_t`` 1, 6         store address of ``A[t]``
-``fwd_r0``, ``fwd_r1`` 7, 7          offset samples
-``bwd_valid``          1             a backward step
-``bwd_first``          1             step 63, take ``G[64] = 0``
-``bwd_half``, ``bwd_t`` 1, 6         store address of ``A[t]`` to read
-``bwd_r0``, ``bwd_r1`` 7, 7          offset samples
-``bwd_x``, ``bwd_y``   1, 1          written bits
-``bwd_tag``            4             bit 0 decode (a decoded step of a kept window), bit 1 set, bit 2 swap
-                                     marker, bit 3 drain marker; carried unchanged to the LLR output
-=====================  ============  =====================================================================
+========================  ============  =====================================================================
+signal                    width         meaning
+========================  ============  =====================================================================
+``fwd_valid``             1             a forward step
+``fwd_first``             1             step 0, take ``A[0] = 0``
+``fwd_half``, ``fwd_t``   1, 6          store address of ``A[t]``
+``fwd_r0``, ``fwd_r1``    7, 7          offset samples
+``bwd_valid``             1             a backward step
+``bwd_first``             1             step 63, take ``G[64] = 0``
+``bwd_half``, ``bwd_t``   1, 6          store address of ``A[t]`` to read
+``bwd_r0``, ``bwd_r1``    7, 7          offset samples
+``bwd_x``, ``bwd_y``      1, 1          written bits
+``bwd_tag``               4             bit 0 decode (a decoded step of a kept window), bit 1 set, bit 2 swap
+                                        marker, bit 3 drain marker; carried unchanged to the LLR output
+========================  ============  =====================================================================
 
 The detector returns ``llr_valid``, ``llr0`` and ``llr1`` (``W + 1`` bits
 each), ``llr_x``, ``llr_y`` and ``llr_tag``, all of one step, in one cycle,
@@ -494,7 +513,7 @@ centre                          LLR max trees
 east                            histogram macros as two blocks, one for each track, each of two
                                 mirrored pairs whose pins face a shared channel of at least 12 um
                                 that holds the track's read-increment-write logic and spare cells
-north, centre to east           ``axi_*``, ``axi_phase`` and ``irq`` pins, register slave
+north, centre to east           ``axi_*``, ``axi_clk_out`` and ``irq`` pins, register slave
 south, east half                ``rst_n``, ``test_mode``, ``scan_*``, and ``clk`` at the south-east
                                 corner beside the divider
 ==============================  ====================================================================

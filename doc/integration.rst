@@ -26,8 +26,8 @@ fabric clock                       the bridge's 400 MHz clock must come from the
 The block divides ``clk`` by two internally for its AXI4-Lite slave and
 forwards the divided clock on ``axi_clk_out``.
 The divider runs through reset, so ``axi_clk_out`` never rises less than
-2.5 ns apart, and its phase is set once, at the release of the internal
-reset, which can lengthen one period to 3.75 ns.
+2.5 ns apart, and its phase is set once, at the release of ``rst_n``, which
+can lengthen one period to 3.75 ns.
 The interface description gives its edges in reset and in test mode.
 
 The bridge should clock its block-side registers from ``axi_clk_out``.

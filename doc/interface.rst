@@ -60,12 +60,14 @@ In functional mode it rises on every second rising edge of ``clk`` and is
 high for the high phase of that ``clk`` pulse.
 The divider keeps running through reset, so the rising edges are never less
 than 2.5 ns apart.
-At the core edge that releases the internal reset (``E + 2`` in the
+At the first core edge that samples ``rst_n`` high (``E`` in the
 specification's reset timing) the divider's phase is set, and the next rising
-edges are ``E + 4``, ``E + 6`` and so on.
-The period that ends at ``E + 4`` lasts 2.5 ns or 3.75 ns.
+edges are ``E + 2``, ``E + 4`` and so on.
+The period that ends at ``E + 2`` lasts 2.5 ns or 3.75 ns.
+``E + 2`` is the last edge at which the logic sees reset, and ``E + 4`` the
+first at which it sees none.
 Before the first release after power-up the phase is arbitrary, and in a
-four-state simulation ``axi_clk_out`` is unknown until then.
+four-state simulation ``axi_clk_out`` is unknown until ``E``.
 In shift and capture modes (``test_mode`` at 1) it carries every pulse of
 ``clk``.
 

@@ -295,14 +295,15 @@ Let ``A`` be the first core edge at which ``rst_n`` is sampled low.
 its first edge at or after ``A + 3``, which is ``A + 3`` or ``A + 4``.
 
 Let ``E`` be the first core edge at which ``rst_n`` is sampled high.
-The internal reset is released at ``E + 2``, the last edge at which the logic
-sees reset.
 The divider's phase is set once, at that edge: its toggle is cleared there,
-whatever its value, so ``axi_clk`` does not rise at ``E + 3`` and rises at
-``E + 4``, ``E + 6`` and so on.
-Before the release ``axi_clk`` rose either at ``E + 2`` or at ``E + 1``, so
-the period that ends at ``E + 4`` lasts two or three core periods and is never
-shortened.
+whatever its value, so ``axi_clk`` does not rise at ``E + 1`` and rises at
+``E + 2``, ``E + 4`` and so on.
+Before ``E`` it rose either at ``E`` or at ``E - 1``, so the period that ends
+at ``E + 2`` lasts two or three core periods and is never shortened.
+The internal reset is released at ``E + 2``, the last edge at which the logic
+sees reset, which is always an ``axi_clk`` edge.
+The ``axi_clk`` logic therefore sees reset once more after the phase is set,
+also in a four-state simulation in which the divider starts unknown.
 The first ``axi_clk`` edge at which the logic sees no reset is ``E + 4``.
 Before the first release after power-up the divider's phase is arbitrary.
 So that the block's ``axi_clk`` edges coincide with the fabric bridge's

@@ -105,14 +105,16 @@ module altair_map #(
 
   // reset pipeline
   // two stages on rst_n and the reset register, so that the logic sees its
-  // last reset at edge E + 2, where the divider's phase is also set
+  // last reset at edge E + 2, which is always an axi_clk edge
   always_ff @(posedge clk) begin
     reset_stage <= {reset_stage[0], rst_n};
     reset <= ~reset_stage[1];
   end
 
-  // the core edge at which the reset register clears
-  assign release_edge = reset & reset_stage[1];
+  // The divider's phase is set at edge E, the first that samples rst_n high.
+  // This term is 0 while rst_n is low, so it is known from power-up on, and
+  // the axi_clk logic still sees reset at E + 2 after the phase is known.
+  assign release_edge = rst_n & ~reset_stage[0];
 
   // the forwarded axi clock, on its own branch of the divider's tree
   assign axi_clk_out = axi_clk;

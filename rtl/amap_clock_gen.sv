@@ -11,8 +11,8 @@ module amap_clock_gen (
   logic open_gate;
 
   // The divider runs through reset, so axi_clk never pulses less than two
-  // core periods apart. Its phase is set once, at the core edge that releases
-  // the internal reset: the toggle is cleared there, so the next core edge is
+  // core periods apart. Its phase is set once, at the core edge that first
+  // samples rst_n high: the toggle is cleared there, so the next core edge is
   // skipped and the one after it passes. Where the toggle was already about
   // to clear, nothing changes; where it was about to set, one axi_clk period
   // lasts three core periods. No period is ever shortened.

@@ -104,8 +104,8 @@ checks-cases: $(CHECK_PLACED) $(CHECK_RTL) $(CHECK_MODELS)
 	python3 tests/cases/reset_removed.py --out $(CASES_DIR)/reset_removed/rtl --rtl $(RTL)
 	if $(call reset_from_x,--rtl $(addprefix $(CASES_DIR)/reset_removed/rtl/,$(notdir $(RTL))) --width $(SM_WIDTH),$(CASES_DIR)/reset_removed) \
 		> $(CASES_DIR)/reset_removed.log 2>&1; then \
-		echo "the reset check passed RTL with the reset of axi_phase removed" >&2; false; fi
-	grep "^axi_phase unknown" $(CASES_DIR)/reset_removed.log
+		echo "the reset check passed RTL with the divider's phase set removed" >&2; false; fi
+	grep "^axi_clk_out unknown" $(CASES_DIR)/reset_removed.log
 	if python3 scripts/count_cells.py --design tests/cases/slvt_over_limit.v $(addprefix --lef ,$(CHECK_LEFS)) \
 		> $(CASES_DIR)/slvt_over_limit.log 2>&1; then \
 		echo "the cell count passed a netlist with 40 % SLVT cells" >&2; false; fi

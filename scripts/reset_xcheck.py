@@ -66,7 +66,8 @@ def main():
         print(f"FAIL {text}")
         return 1
     what = args.netlist or f"RTL at SM_WIDTH {args.width}"
-    for line in re.findall(r"^(?:\w+ unknown in .*|\d+ control outputs read .*|reset check .*)$", text, re.MULTILINE):
+    summary = r"^(?:\w+ unknown in .*|\w+ off its phase .*|\d+ control outputs read .*|reset check .*)$"
+    for line in re.findall(summary, text, re.MULTILINE):
         print(line)
     print(f"{time.time() - start:.0f} s in all")
     if exit_code != 0 or "reset check passed" not in text:

@@ -26,7 +26,7 @@ module reset_xcheck_tb;
   logic        axi_rready;
   wire  [31:0] axi_rdata;
   wire  [1:0]  axi_rresp;
-  wire         axi_phase;
+  wire         axi_clk_out;
   wire         irq;
   logic        test_mode;
   logic        scan_en;
@@ -60,7 +60,7 @@ module reset_xcheck_tb;
     .axi_rready  (axi_rready),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
-    .axi_phase   (axi_phase),
+    .axi_clk_out (axi_clk_out),
     .irq         (irq),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
@@ -70,7 +70,11 @@ module reset_xcheck_tb;
 
   localparam int Outputs = 11;
   localparam string Names [Outputs] = '{"smp_ready", "axi_awready", "axi_wready", "axi_bvalid", "axi_bresp",
-                                        "axi_arready", "axi_rvalid", "axi_rresp", "axi_rdata", "axi_phase", "irq"};
+                                        "axi_arready", "axi_rvalid", "axi_rresp", "axi_rdata", "axi_clk_out", "irq"};
+  localparam int ClockOut = 9;
+
+  // the divider's toggle is unknown until the release clears it at E + 2
+  localparam int ClockKnown = 3;
 
   function automatic bit unknown(int index);
     case (index)
@@ -83,7 +87,7 @@ module reset_xcheck_tb;
       6: return $isunknown(axi_rvalid);
       7: return $isunknown(axi_rresp);
       8: return $isunknown(axi_rdata);
-      9: return $isunknown(axi_phase);
+      ClockOut: return $isunknown(axi_clk_out);
       default: return $isunknown(irq);
     endcase
   endfunction
@@ -92,6 +96,8 @@ module reset_xcheck_tb;
   int idle_cycles;
   int unknown_cycles [Outputs];
   int first_unknown [Outputs];
+  int phase_errors;
+  int first_phase_error;
 
   initial begin
     int failed;
@@ -130,11 +136,17 @@ module reset_xcheck_tb;
       #(Period / 2) clk = 1'b1;
       #(Period / 4);
       for (int i = 0; i < Outputs; i++) begin
-        if (unknown(i)) begin
+        if (unknown(i) && (i != ClockOut || cycle >= ClockKnown)) begin
           if (unknown_cycles[i] == 0)
             first_unknown[i] = cycle;
           unknown_cycles[i]++;
         end
+      end
+      // axi_clk_out high from E + 4 on every second edge
+      if (cycle >= ClockKnown && !$isunknown(axi_clk_out) && axi_clk_out != (cycle % 2 == 0)) begin
+        if (phase_errors == 0)
+          first_phase_error = cycle;
+        phase_errors++;
       end
       #(Period / 4) clk = 1'b0;
     end
@@ -147,8 +159,13 @@ module reset_xcheck_tb;
                  unknown_cycles[i], idle_cycles, first_unknown[i]);
       end
     end
-    $display("%0d control outputs read in %0d cycles after a reset of %0d cycles", Outputs, idle_cycles,
-             reset_cycles);
+    if (phase_errors > 0) begin
+      failed++;
+      $display("axi_clk_out off its phase in %0d of %0d cycles, first in cycle %0d after reset", phase_errors,
+               idle_cycles - ClockKnown, first_phase_error);
+    end
+    $display("%0d control outputs read in %0d cycles after a reset of %0d cycles, axi_clk_out from cycle %0d",
+             Outputs, idle_cycles, reset_cycles, ClockKnown);
     if (failed > 0)
       $error("reset check failed on %0d outputs", failed);
     else

@@ -28,7 +28,7 @@ module scan_shift_sim_tb;
   logic        axi_rready;
   wire  [31:0] axi_rdata;
   wire  [1:0]  axi_rresp;
-  wire         axi_phase;
+  wire         axi_clk_out;
   wire         irq;
   logic        test_mode;
   logic        scan_en;
@@ -58,7 +58,7 @@ module scan_shift_sim_tb;
     .axi_rready  (axi_rready),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
-    .axi_phase   (axi_phase),
+    .axi_clk_out (axi_clk_out),
     .irq         (irq),
     .test_mode   (test_mode),
     .scan_en     (scan_en),

@@ -66,9 +66,10 @@ module altair_map_tb;
   int seed;
   real period_ns;
   bit clock_running;
+  bit fabric_offset;
   amap_bench bench;
 
-  // the fabric's 400 MHz clock rises with every second core edge
+  // the fabric's 400 MHz clock rises with every second core edge, from edge 1 or 2 by the seed
   // a random start value of clk would give a falling edge at time 0, which is not a cycle
   initial begin
     clock_running = 0;
@@ -78,13 +79,26 @@ module altair_map_tb;
       period_ns = 1.25;
     forever begin
       #(period_ns * 0.5ns);
-      clock_running = 1;
       clk = 1;
-      fabric_clk = ~fabric_clk;
+      fabric_clk = clock_running ? ~fabric_clk : ~fabric_offset;
+      clock_running = 1;
       #(period_ns * 0.5ns);
       clk = 0;
     end
   end
+
+  // both clocks in simulation time, whose precision can round period_ns
+  always @(posedge clk)
+    if (clock_running)
+      bench.clk_change(1'b1, $realtime / 1.0ns);
+
+  always @(negedge clk)
+    if (clock_running)
+      bench.clk_change(1'b0, $realtime / 1.0ns);
+
+  always @(axi_clk_out)
+    if (clock_running)
+      bench.axi_clk_change(axi_clk_out, clk, $realtime / 1.0ns);
 
   // inputs change and outputs are sampled half a core cycle after each edge
   always @(negedge clk) if (clock_running) begin
@@ -128,7 +142,8 @@ module altair_map_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
-    bench = new(test_name, seed, period_ns);
+    fabric_offset = seed % 2 == 1;
+    bench = new(test_name, seed, period_ns, fabric_offset);
     drive_pins();
     bench.run_test();
   end

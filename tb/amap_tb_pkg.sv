@@ -76,6 +76,14 @@ package amap_tb_pkg;
   // configuration and control registers, in address order
   localparam int MAPPED_REGISTERS = 41;
 
+  // what axi_clk_out did at a core edge
+  localparam int EDGE_NONE = 0;
+  localparam int EDGE_RISE = 1;
+  localparam int EDGE_UNKNOWN = 2;
+
+  // tolerance of the edge times of axi_clk_out, in ns
+  localparam real EDGE_TOLERANCE = 0.005;
+
   // writable bits of a register below 0x1000, 0 for none
   function automatic int register_mask(int addr);
     if (addr >= ADDR_TARGET0 && addr < ADDR_TARGET1 + 64)
@@ -212,6 +220,7 @@ package amap_tb_pkg;
     bit scan_en;
     logic [7:0] scan_in;
     bit fabric_level;
+    int fabric_parity;
     real period_ns;
     bit pin_smp_ready;
     bit pin_awready;
@@ -232,11 +241,33 @@ package amap_tb_pkg;
     bit rst_sampled [4];
     bit reset_seen;
     bit reset_seen_before;
+    bit reset_seen_earlier;
     int reset_phase;
     int reset_seen_edges;
     int release_edge;
+    bit release_off_fabric;
     bit judging;
-    bit phase_model;
+
+    // axi_clk_out at the port, and the bench's model of its edges
+    logic axi_pin_level;
+    int pin_axi_edge;
+    int port_edge;
+    bit axi_model_known;
+    bit axi_saw_reset;
+    real clk_rise_ns;
+    real core_period_ns;
+    real core_high_ns;
+    real axi_rise_ns;
+    bit axi_rise_known;
+    bit long_period_allowed;
+    int axi_rises;
+    int axi_regular_periods;
+    int axi_pulses;
+    int releases;
+    int releases_off_fabric;
+    int period_allowances;
+    int release_periods [3];
+    int first_release_period;
 
     // outputs after the edge just passed, and before it
     bit obs_smp_ready;
@@ -419,9 +450,15 @@ package amap_tb_pkg;
       rst_sampled[0] = rst_drive;
       if (rst_sampled[0] && !rst_sampled[1])
         release_edge = cycle;
+      reset_seen_earlier = reset_seen_before;
       reset_seen_before = reset_seen;
       // two pipeline stages, then the logic sees reset one edge later
       reset_seen = !rst_sampled[3];
+      // the axi_clk logic sees it at its own edges only
+      if (port_edge == EDGE_RISE)
+        axi_saw_reset = reset_seen;
+      else if (port_edge == EDGE_UNKNOWN)
+        axi_saw_reset = 0;
       if (reset_seen) begin
         reset_seen_edges++;
         if (reset_seen_edges >= 2 && !judging) begin
@@ -431,10 +468,125 @@ package amap_tb_pkg;
       end else begin
         reset_seen_edges = 0;
       end
-      if (reset_seen)
-        phase_model = 0;
-      else if (edge_is_axi)
-        phase_model = !phase_model;
+    endfunction
+
+    // the axi_clk edges of the model against those at the port, from the first release on. Before it the
+    // divider keeps the phase it had, unknown after power-up; the release clears its toggle at E + 2, so
+    // the edges are E + 4, E + 6 and so on
+    function void follow_axi_clock();
+      string seen;
+      string expected;
+      string phase_source;
+
+      // From a random start the reset pipeline can release at edge 1 or 2, which clears the toggle as a
+      // real release does. The phase is known from edge 3 on.
+      if (cycle == 2) begin
+        long_period_allowed = 1;
+        period_allowances++;
+      end
+
+      if (axi_model_known) begin
+        if (port_edge == EDGE_UNKNOWN)
+          fail("axi_clk_out unknown at a core edge after the release");
+        else if (edge_is_axi != is_axi_edge(cycle)) begin
+          seen = edge_is_axi ? "rose" : "did not rise";
+          expected = is_axi_edge(cycle) ? "a rise" : "none";
+          phase_source = release_edge < 0 ? "the first known edge"
+                                          : $sformatf("the release at E + 2 = %0d", release_edge + 2);
+          fail($sformatf("axi_clk_out %s at this core edge, the model expects %s (phase from %s)", seen, expected,
+                         phase_source));
+        end
+      end else if (port_edge == EDGE_RISE && cycle >= 3) begin
+        axi_parity = cycle & 1;
+        axi_model_known = 1;
+        note("axi_clk_out phase taken from its first known edge");
+      end
+
+      if (release_edge >= 0 && cycle == release_edge + 2) begin
+        axi_parity = release_edge & 1;
+        axi_model_known = 1;
+        long_period_allowed = 1;
+        period_allowances++;
+        releases++;
+        if ((release_edge & 1) != fabric_parity)
+          releases_off_fabric++;
+      end
+    endfunction
+
+    // the core period and high phase as simulated
+    function void clk_change(logic level, real now_ns);
+      if (level === 1'b1) begin
+        if (clk_rise_ns >= 0.0)
+          core_period_ns = now_ns - clk_rise_ns;
+        clk_rise_ns = now_ns;
+      end else if (clk_rise_ns >= 0.0) begin
+        core_high_ns = now_ns - clk_rise_ns;
+      end
+    endfunction
+
+    // every change of axi_clk_out, in ns; its rises must come on core edges exactly two core periods
+    // apart, except for the period that ends at the first rise after a release, which may last three
+    function void axi_clk_change(logic level, logic core_level, real now_ns);
+      logic previous_level;
+      real gap;
+      real periods;
+      previous_level = axi_pin_level;
+      axi_pin_level = level;
+      if (stopping)
+        return;
+
+      if ($isunknown(level) || (level === 1'b1 && previous_level !== 1'b0)) begin
+        pin_axi_edge = EDGE_UNKNOWN;
+        axi_rise_known = 0;
+        if (long_period_allowed)
+          release_periods[0]++;
+        long_period_allowed = 0;
+        return;
+      end
+      if (level === 1'b0) begin
+        if (previous_level === 1'b1) begin
+          if (core_level !== 1'b0)
+            fail($sformatf("axi_clk_out fell while clk was high, after edge %0d", cycle));
+          else if (axi_rise_known && !test_mode && core_high_ns > 0.0
+                   && (now_ns - axi_rise_ns - core_high_ns > EDGE_TOLERANCE
+                       || now_ns - axi_rise_ns - core_high_ns < -EDGE_TOLERANCE))
+            fail($sformatf("axi_clk_out high for %0.3f ns, expected the clk high phase of %0.3f ns",
+                           now_ns - axi_rise_ns, core_high_ns));
+          axi_pulses++;
+        end
+        return;
+      end
+
+      pin_axi_edge = EDGE_RISE;
+      if (core_level !== 1'b1)
+        fail($sformatf("axi_clk_out rose while clk was low, after edge %0d", cycle));
+      if (test_mode) begin
+        axi_rise_known = 0;
+        return;
+      end
+      axi_rises++;
+      if (axi_rise_known && core_period_ns > 0.0) begin
+        gap = now_ns - axi_rise_ns;
+        periods = gap / core_period_ns;
+        if (gap > 2.0 * core_period_ns - EDGE_TOLERANCE && gap < 2.0 * core_period_ns + EDGE_TOLERANCE) begin
+          axi_regular_periods++;
+          if (long_period_allowed)
+            release_periods[1]++;
+        end else if (long_period_allowed && gap > 3.0 * core_period_ns - EDGE_TOLERANCE
+                     && gap < 3.0 * core_period_ns + EDGE_TOLERANCE) begin
+          release_periods[2]++;
+        end else begin
+          fail($sformatf("axi_clk_out rose at edge %0d, %0.3f ns or %0.2f core periods after its previous rise%s",
+                         cycle + 1, gap, periods, long_period_allowed ? ", the first rise after a release" : ""));
+        end
+        if (long_period_allowed && releases == 1)
+          first_release_period = periods > 2.5 ? 3 : 2;
+      end else if (long_period_allowed) begin
+        release_periods[0]++;
+      end
+      long_period_allowed = 0;
+      axi_rise_ns = now_ns;
+      axi_rise_known = 1;
     endfunction
 
     function void observe();
@@ -494,11 +646,14 @@ package amap_tb_pkg;
 
     function void check_outputs();
       bit ready_low;
+      bit axi_low;
       ready_low = reset_seen || reset_seen_before;
+      // from the first axi_clk edge that sees reset; of two core edges in reset one is an axi_clk edge
+      axi_low = axi_saw_reset || (reset_seen && reset_seen_before) || (reset_seen_before && reset_seen_earlier);
 
-      if (ready_low) begin
-        if (obs_smp_ready)
-          fail("smp_ready high during reset");
+      if (ready_low && obs_smp_ready)
+        fail("smp_ready high during reset");
+      if (axi_low) begin
         if (obs_awready || obs_wready || obs_arready)
           fail("an AXI ready output is high during reset");
         if (obs_bvalid || obs_rvalid)
@@ -507,8 +662,8 @@ package amap_tb_pkg;
           fail("irq high during reset");
       end
 
-      // axi_clk outputs move only on axi_clk edges
-      if (!edge_is_axi && !reset_seen) begin
+      // axi_clk outputs move only on rises of axi_clk_out, in reset too
+      if (port_edge == EDGE_NONE) begin
         if (obs_awready != prev_awready || obs_wready != prev_wready || obs_arready != prev_arready
             || obs_bvalid != prev_bvalid || obs_bresp != prev_bresp || obs_rvalid != prev_rvalid
             || obs_rdata != prev_rdata || obs_rresp != prev_rresp || obs_irq != prev_irq)
@@ -541,7 +696,7 @@ package amap_tb_pkg;
         fail("axi_bvalid with no write outstanding");
       if (obs_rvalid && read_state != CH_RESPONSE)
         fail("axi_rvalid with no read outstanding");
-      if (edge_is_axi && !ready_low) begin
+      if (edge_is_axi && !axi_low) begin
         if (prev_bvalid && !axi_bready && (!obs_bvalid || obs_bresp != prev_bresp))
           fail("write response dropped or changed before axi_bready");
         if (prev_rvalid && !axi_rready && (!obs_rvalid || obs_rdata != prev_rdata || obs_rresp != prev_rresp))
@@ -947,8 +1102,9 @@ package amap_tb_pkg;
         rst_drive = 0;
         reset_low_left--;
       end else if (reset_request > 0) begin
-        // start so that the first edge with rst_n high is an axi_clk edge
-        if ((!fabric_level) == (reset_request % 2 == 0)) begin
+        // start so that the first edge with rst_n high is a fabric clock edge, or on request is not
+        if (((!fabric_level) == (reset_request % 2 == 0)) != release_off_fabric) begin
+          release_off_fabric = 0;
           rst_drive = 0;
           reset_low_left = reset_request - 1;
           reset_request = 0;
@@ -990,10 +1146,13 @@ package amap_tb_pkg;
 
     function void tick();
       cycle++;
-      edge_is_axi = fabric_level;
-      if (edge_is_axi)
-        axi_parity = cycle & 1;
+      port_edge = pin_axi_edge;
+      pin_axi_edge = EDGE_NONE;
+      edge_is_axi = port_edge == EDGE_RISE;
+      if (fabric_level)
+        fabric_parity = cycle & 1;
       sample_reset();
+      follow_axi_clock();
       observe();
       if (drain_watch && drain_irq_edge < 0 && obs_irq)
         drain_irq_edge = cycle;
@@ -1380,6 +1539,12 @@ package amap_tb_pkg;
         @(tick_done);
       wait_cycles(2);
       forget_state();
+    endtask
+
+    // released between two fabric edges, against the integration rule, so the divider's phase moves
+    task automatic apply_reset_off_fabric(int length);
+      release_off_fabric = 1;
+      apply_reset(length);
     endtask
 
     // what a reset leaves: set 0 fills, and the counters are unknown until cleared
@@ -2820,6 +2985,22 @@ package amap_tb_pkg;
       reg_write(ADDR_INT_ENABLE, 0);
       after_reset_checks();
 
+      // A release between two fabric edges finds the divider's toggle at 0, so one axi_clk period lasts three
+      // core periods and the block runs a core period off the fabric clock. The next release, on a fabric
+      // edge, moves it back the same way.
+      apply_reset_off_fabric(8);
+      after_reset_checks();
+      bring_up(0);
+      configure(2, -2, 1, 2, 0);
+      link_enable = 1;
+      start_run();
+      wait_windows(3);
+      stop_run();
+      finish_run();
+      settle_sets(1, 0);
+      apply_reset(8);
+      after_reset_checks();
+
       // a clean run after the resets
       bring_up(0);
       configure(-3, 2, 2, 0, 0);
@@ -2890,7 +3071,7 @@ package amap_tb_pkg;
       if (start_edge < cycle + 2)
         fail($sformatf("bench: a reset from edge %0d cannot be planned after edge %0d", start_edge, cycle));
       reset_plan_edge = start_edge;
-      reset_plan_length = is_axi_edge(start_edge) ? 8 : 9;
+      reset_plan_length = (start_edge & 1) == fabric_parity ? 8 : 9;
     endfunction
 
     task automatic wait_until(int edge_number);
@@ -3290,7 +3471,7 @@ package amap_tb_pkg;
     endtask
 
 
-    function new(string name, int number, real clock_period);
+    function new(string name, int number, real clock_period, bit fabric_start);
       errors = 0;
       cycle = 0;
       edge_is_axi = 0;
@@ -3303,8 +3484,10 @@ package amap_tb_pkg;
       axi_random = new(seed + 2000);
       model = new();
 
+      // the power-up reset lasts 8 or 9 edges, so that it ends on a fabric edge
+      fabric_parity = fabric_start ? 0 : 1;
       rst_drive = 0;
-      reset_low_left = 7;
+      reset_low_left = 7 + fabric_start;
       reset_request = 0;
       bench_resetting = 1;
       reset_phase = 1;
@@ -3312,10 +3495,32 @@ package amap_tb_pkg;
         rst_sampled[i] = 1;
       reset_seen = 0;
       reset_seen_before = 0;
+      reset_seen_earlier = 0;
       reset_seen_edges = 0;
       release_edge = -1;
+      release_off_fabric = 0;
       judging = 0;
-      phase_model = 0;
+
+      axi_pin_level = 0;
+      pin_axi_edge = EDGE_NONE;
+      port_edge = EDGE_NONE;
+      axi_model_known = 0;
+      axi_saw_reset = 0;
+      clk_rise_ns = -1.0;
+      core_period_ns = 0.0;
+      core_high_ns = 0.0;
+      axi_rise_ns = 0.0;
+      axi_rise_known = 0;
+      long_period_allowed = 0;
+      axi_rises = 0;
+      axi_regular_periods = 0;
+      axi_pulses = 0;
+      releases = 0;
+      releases_off_fabric = 0;
+      period_allowances = 0;
+      for (int i = 0; i < 3; i++)
+        release_periods[i] = 0;
+      first_release_period = 0;
 
       smp_valid = 0;
       smp_data = 0;
@@ -3471,6 +3676,24 @@ package amap_tb_pkg;
       end
     endfunction
 
+    function void report_axi_clock();
+      $display("axi_clk_out: %0d rises, %0d periods of 2 core cycles, %0d pulses, clk %0.3f ns high for %0.3f ns",
+               axi_rises, axi_regular_periods, axi_pulses, core_period_ns, core_high_ns);
+      $display({$sformatf("axi_clk_out: %0d releases, %0d off the fabric clock; ", releases, releases_off_fabric),
+                $sformatf("first periods after power-up and releases of 2 core cycles %0d, of 3 %0d, unknown %0d",
+                          release_periods[1], release_periods[2], release_periods[0])});
+      if (first_release_period == 0)
+        $display("axi_clk_out: divider phase unknown before the first release");
+      else
+        $display("axi_clk_out: divider toggle %0d at the first release, period ending at E + 4 of %0d core cycles",
+                 first_release_period == 2, first_release_period);
+      if (axi_regular_periods == 0 || axi_pulses == 0)
+        fail("axi_clk_out showed no period to check");
+      if (releases == 0 || release_periods[0] + release_periods[1] + release_periods[2] != period_allowances)
+        fail($sformatf("bench: %0d releases and power-up, %0d first periods after them judged", period_allowances,
+                       release_periods[0] + release_periods[1] + release_periods[2]));
+    endfunction
+
     task run_test();
       $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 
@@ -3520,6 +3743,7 @@ package amap_tb_pkg;
       endcase
 
       wait_cycles(20);
+      report_axi_clock();
       $display("test %s done at cycle %0d, %0d errors", test_name, cycle, errors);
       if (errors == 0)
         $display("BENCH PASS");

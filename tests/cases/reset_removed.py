@@ -7,8 +7,8 @@ import sys
 
 parser = argparse.ArgumentParser(description="copy of the RTL with the reset of one register removed")
 parser.add_argument("--out", required=True)
-parser.add_argument("--module", default="amap_axi_regs")
-parser.add_argument("--register", default="axi_phase")
+parser.add_argument("--module", default="amap_clock_gen")
+parser.add_argument("--register", default="toggle")
 parser.add_argument("--rtl", nargs="+", required=True)
 args = parser.parse_args()
 
@@ -23,13 +23,14 @@ for path in args.rtl:
     with open(path) as handle:
         text = handle.read()
 
-    # the reset branch holds the register's only assignment of a constant
-    pattern = re.compile(r"^\s*%s\s*<=\s*(?:\d*'[bdh][0-9a-fA-F_]+|'0|\w+);\s*\n" % re.escape(args.register),
+    # the register's only assignment of a constant, in its reset or clear branch, becomes a hold
+    pattern = re.compile(r"^(\s*)%s\s*<=\s*(?:\d*'[bdh][0-9a-fA-F_]+|'0|\w+);" % re.escape(args.register),
                          re.MULTILINE)
     matches = list(pattern.finditer(text))
     if len(matches) != 1:
         sys.exit(f"{path}: {len(matches)} constant assignments to {args.register}, expected one")
-    text = text[:matches[0].start()] + text[matches[0].end():]
+    hold = f"{matches[0].group(1)}{args.register} <= {args.register};"
+    text = text[:matches[0].start()] + hold + text[matches[0].end():]
     with open(copy, "w") as handle:
         handle.write(text)
     found = True

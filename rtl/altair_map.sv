@@ -187,6 +187,7 @@ module altair_map #(
   amap_sequencer u_sequencer (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .cmd_run           (cmd_run),
     .cmd_stop          (cmd_stop),
     .cmd_clear         (cmd_clear),
@@ -281,6 +282,7 @@ module altair_map #(
   ) u_histogram (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .cfg_bin_shift  (cfg_bin_shift),
     .llr_valid      (llr_valid),
     .llr0           (llr0),

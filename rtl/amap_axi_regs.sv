@@ -88,6 +88,7 @@ module amap_axi_regs (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic [13:0] read_addr;
+  logic        write_clk;
 
   assign axi_awready = write_ready;
   assign axi_wready = write_ready;
@@ -95,12 +96,24 @@ module amap_axi_regs (
   assign write_taken = write_ready & axi_awvalid & axi_wvalid;
   assign read_taken = read_ready & axi_arvalid;
 
+  // write request behind its own gate
+  // This group and the histogram answer have no reset, so their gates are not
+  // forced open in reset.
+  amap_clock_gate u_write_gate (
+    .clk         (axi_clk),
+    .enable      (write_taken),
+    .force_open  (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= axi_awaddr;
+    write_data <= axi_wdata;
+    write_strobe <= axi_wstrb;
+  end
+
   always_ff @(posedge axi_clk) begin
-    if (write_taken) begin
-      write_addr <= axi_awaddr;
-      write_data <= axi_wdata;
-      write_strobe <= axi_wstrb;
-    end
     if (read_taken)
       read_addr <= axi_araddr;
   end
@@ -123,6 +136,7 @@ module amap_axi_regs (
   logic        result_valid;
   logic        result_error;
   logic [31:0] result_data;
+  logic        result_clk;
   logic        finish;
   logic        response_error;
   logic [31:0] response_data;
@@ -204,11 +218,18 @@ module amap_axi_regs (
       result_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (hist_done) begin
-      result_error <= hist_error;
-      result_data <= hist_rdata;
-    end
+  // answer behind its own gate
+  amap_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (hist_done),
+    .force_open  (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_error <= hist_error;
+    result_data <= hist_rdata;
   end
 
   assign finish = axi_tick & engine_busy & (~engine_hist | result_valid);
@@ -223,13 +244,26 @@ module amap_axi_regs (
   logic [1:0] int_enable_next;
   logic [1:0] int_status_next;
   logic [1:0] status_clear;
+  logic       config_write;
+  logic       config_clk;
 
   assign write_word = write_addr[7:2];
   assign write_mapped = register_mapped(write_addr[13:2]);
   assign write_low_byte = register_write & write_mapped & write_strobe[0];
   assign write_high_byte = register_write & write_mapped & write_strobe[1];
 
-  always_ff @(posedge clk) begin
+  // offsets to swap interval behind one gate
+  assign config_write = (write_low_byte & (write_word >= WordOffset0) & (write_word <= WordSwapInterval)) | (write_high_byte & (write_word == WordSwapInterval));
+
+  amap_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_write),
+    .force_open  (reset),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       cfg_offset0 <= 6'd0;
       cfg_offset1 <= 6'd0;
@@ -348,9 +382,6 @@ module amap_axi_regs (
       read_pending <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_bresp <= RespOkay;
-      axi_rvalid <= 1'b0;
-      axi_rresp <= RespOkay;
-      axi_rdata <= 32'd0;
       irq <= 1'b0;
     end else begin
       irq <= |(int_status_next & int_enable_next);
@@ -374,16 +405,38 @@ module amap_axi_regs (
         axi_bvalid <= 1'b0;
         axi_bresp <= RespOkay;
       end
+    end
+  end
 
-      if (finish & ~engine_write) begin
-        axi_rvalid <= 1'b1;
-        axi_rresp <= response_error ? RespSlverr : RespOkay;
-        axi_rdata <= response_data;
-      end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
-        axi_rresp <= RespOkay;
-        axi_rdata <= 32'd0;
-      end
+  // read response behind its own gate
+  logic read_done;
+  logic response_change;
+  logic response_clk;
+
+  assign read_done = finish & ~engine_write;
+  assign response_change = read_done | axi_rready;
+
+  amap_clock_gate u_response_gate (
+    .clk         (axi_clk),
+    .enable      (response_change),
+    .force_open  (reset),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (reset) begin
+      axi_rvalid <= 1'b0;
+      axi_rresp <= RespOkay;
+      axi_rdata <= 32'd0;
+    end else if (read_done) begin
+      axi_rvalid <= 1'b1;
+      axi_rresp <= response_error ? RespSlverr : RespOkay;
+      axi_rdata <= response_data;
+    end else begin
+      axi_rvalid <= 1'b0;
+      axi_rresp <= RespOkay;
+      axi_rdata <= 32'd0;
     end
   end
 

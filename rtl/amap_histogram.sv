@@ -3,6 +3,7 @@ module amap_histogram #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic [2:0]         cfg_bin_shift,
   input  logic               llr_valid,
   input  logic [SM_WIDTH:0]  llr0,
@@ -79,6 +80,7 @@ module amap_histogram #(
   logic            s1_set;
   logic [1:0]      s1_written;
   logic [1:0][6:0] s1_bin;
+  logic            count_clk;
 
   logic            s2_valid;
   logic            s2_set;
@@ -113,12 +115,20 @@ module amap_histogram #(
   end
 
   // the counting path loads only on a counted step, so an unused llr never reaches it
-  always_ff @(posedge clk) begin
-    if (count_valid) begin
-      s1_set <= llr_tag[1];
-      s1_written <= {llr_y, llr_x};
-      s1_bin <= track_bin;
-    end
+  // The groups behind this unit's gates have no reset, so no gate is forced
+  // open in reset.
+  amap_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_valid),
+    .force_open  (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    s1_set <= llr_tag[1];
+    s1_written <= {llr_y, llr_x};
+    s1_bin <= track_bin;
   end
 
   always_ff @(posedge clk) begin
@@ -223,6 +233,8 @@ module amap_histogram #(
   logic [63:0] access_read_word;
   logic [31:0] access_count;
   logic [31:0] access_merged;
+  logic        access_clk;
+  logic        access_word_clk;
 
   // a clear taken in the same cycle acts first
   assign access_refused = (hist_set != access_set) | clear_busy | cmd_clear;
@@ -245,15 +257,22 @@ module amap_histogram #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hist_req) begin
-      access_write <= hist_write;
-      access_macro <= {hist_set, hist_index[9:8]};
-      access_bin <= hist_index[7:1];
-      access_half <= hist_index[0];
-      access_wdata <= hist_wdata;
-      access_wstrb <= hist_wstrb;
-    end
+  // request behind its own gate
+  amap_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (hist_req),
+    .force_open  (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= hist_write;
+    access_macro <= {hist_set, hist_index[9:8]};
+    access_bin <= hist_index[7:1];
+    access_half <= hist_index[0];
+    access_wdata <= hist_wdata;
+    access_wstrb <= hist_wstrb;
   end
 
   always_comb begin
@@ -263,14 +282,21 @@ module amap_histogram #(
       access_merged[8*b +: 8] = access_wstrb[b] ? access_wdata[8*b +: 8] : access_count[8*b +: 8];
   end
 
-  always_ff @(posedge clk) begin
-    if (access2_valid) begin
-      access_word <= access_read_word;
-      if (access_half)
-        access_word[63:32] <= access_merged;
-      else
-        access_word[31:0] <= access_merged;
-    end
+  // merged word behind its own gate
+  amap_clock_gate u_access_word_gate (
+    .clk         (clk),
+    .enable      (access2_valid),
+    .force_open  (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (access_word_clk)
+  );
+
+  always_ff @(posedge access_word_clk) begin
+    access_word <= access_read_word;
+    if (access_half)
+      access_word[63:32] <= access_merged;
+    else
+      access_word[31:0] <= access_merged;
   end
 
   always_ff @(posedge clk) begin

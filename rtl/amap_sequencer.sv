@@ -1,6 +1,7 @@
 module amap_sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        cmd_run,
   input  logic        cmd_stop,
@@ -76,6 +77,11 @@ module amap_sequencer (
   logic        take_idle;
   logic        swap_take;
   logic        decode_step;
+  logic        window_kept;
+  logic        tag_count_change;
+  logic        window_count_change;
+  logic        tag_count_clk;
+  logic        window_count_clk;
 
   logic        return_valid;
   logic        return_first;
@@ -222,21 +228,41 @@ module amap_sequencer (
     end
   end
 
-  // window counts
-  always_ff @(posedge clk) begin
-    if (reset) begin
+  // window counts, each behind its own gate
+  assign window_kept = turn & kept_forward;
+  assign tag_count_change = swap_take | (window_kept & ~&tag_count);
+  assign window_count_change = run_now | (window_kept & ~&window_count);
+
+  amap_clock_gate u_tag_count_gate (
+    .clk         (clk),
+    .enable      (tag_count_change),
+    .force_open  (reset),
+    .test_enable (scan_en),
+    .gated_clk   (tag_count_clk)
+  );
+
+  amap_clock_gate u_window_count_gate (
+    .clk         (clk),
+    .enable      (window_count_change),
+    .force_open  (reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_count_clk)
+  );
+
+  always_ff @(posedge tag_count_clk) begin
+    if (reset)
       tag_count <= '0;
+    else if (swap_take)
+      tag_count <= {15'd0, take_period & kept_forward};
+    else
+      tag_count <= tag_count + 16'd1;
+  end
+
+  always_ff @(posedge window_count_clk) begin
+    if (reset | run_now)
       window_count <= '0;
-    end else begin
-      if (swap_take)
-        tag_count <= {15'd0, take_period & kept_forward};
-      else if (turn & kept_forward & ~&tag_count)
-        tag_count <= tag_count + 16'd1;
-      if (run_now)
-        window_count <= '0;
-      else if (turn & kept_forward & ~&window_count)
-        window_count <= window_count + 16'd1;
-    end
+    else
+      window_count <= window_count + 16'd1;
   end
 
   // streams, aligned with the words the banks return

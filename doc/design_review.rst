@@ -25,9 +25,10 @@ Plan review
      - A flop behind a closed clock gate, or on ``axi_clk`` while the divider
        holds its gate shut, sees no edge during reset, so ``axi_rvalid``,
        ``irq`` or the run bit can leave reset set from a random start.
-     - Every gate is forced open while reset is active and the divider passes
-       every pulse. The minimum reset length is 8 core cycles and the first
-       ``axi_clk`` edge after reset is defined.
+     - Every gate of registers with a reset is forced open while reset is
+       active, and the divider runs through reset (DR-14). The minimum reset
+       length is 8 core cycles, which holds at least four ``axi_clk`` edges,
+       and the first ``axi_clk`` edge after reset is defined.
      - ``reset`` run from random start states with a minimum-length reset,
        accesses in the first cycle after reset and a reset in mid-traffic;
        sign-off gate simulation from random starts; the four-state reset

@@ -286,7 +286,8 @@ Reset
 It passes through a three-stage register pipeline and then resets the logic
 of both clocks together, synchronously.
 There is no reset of one clock alone.
-While the internal reset is active, every ``core_clk`` gate is forced open.
+While the internal reset is active, every gate of registers with a
+synchronous reset is forced open.
 The divider keeps dividing through reset, so ``axi_clk`` logic sees reset on
 every second core edge.
 
@@ -468,21 +469,40 @@ signal                 width      meaning
 Clock gates
 ~~~~~~~~~~~
 
-Clock gates are few, at one depth of the tree, and each serves eight or more
-flops.
-Every gate is an ``amap_clock_gate``, which forces the gate open while
-``reset`` is 1 and takes ``scan_en`` as its test enable.
+Every register group of 16 or more flops that holds its value under a common
+enable is clocked through a gate, an ``amap_clock_gate`` with ``scan_en`` as
+its test enable.
+Smaller groups keep a load multiplexer.
+Gates of ``core_clk`` groups take ``clk`` at one depth of the tree.
+Gates of ``axi_clk`` groups take ``axi_clk`` below the divider, because their
+enables come from AXI inputs late in the ``axi_clk`` cycle.
+A gate whose registers have a synchronous reset is forced open while
+``reset`` is 1, so they see every reset edge.
+The other gates follow their enable alone.
 
-==================================  ======================================================
-gate                                enable
-==================================  ======================================================
-``axi_clk`` divider                 toggles every cycle, forced open in reset and when
-                                    ``test_mode`` is 1
-target levels (all 32 share one)    a target write acts
-detector, forward side              ``run_active``
-detector, backward side and LLR     ``run_active``
-==================================  ======================================================
+=======================  ===========  =====  ======================================  =============
+gate                     clock        flops  enable                                  open in reset
+=======================  ===========  =====  ======================================  =============
+``axi_clk`` divider      ``clk``      (all)  toggles every cycle, open when          no
+                                             ``test_mode`` is 1
+target levels            ``clk``      224    a target write acts                     yes
+configuration words      ``clk``      35     a write to an offset, scale, bin shift  yes
+                                             or swap interval word acts
+histogram answer         ``clk``      33     ``hist_done``                           no
+write request            ``axi_clk``  50     a write address and data are taken      no
+read response            ``axi_clk``  35     a read finishes or ``axi_rready``       yes
+count stage              ``clk``      17     ``count_valid``                         no
+access request           ``clk``      48     ``hist_req``                            no
+access word              ``clk``      64     the access's read returns               no
+tag count                ``clk``      16     a swap is taken or a window is kept     yes
+window count             ``clk``      16     a run starts or a window is kept        yes
+detector, forward side   ``clk``      (all)  ``run_active``                          yes
+detector, backward side  ``clk``      (all)  ``run_active``                          yes
+and LLR
+=======================  ===========  =====  ======================================  =============
 
+Of 6,953 flops, 6,448 (92.7%) are behind a gate at width 10.
+The largest group left on a multiplexer is the read address (14 flops).
 Physical plan
 -------------
 

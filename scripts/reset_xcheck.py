@@ -66,7 +66,7 @@ def main():
         print(f"FAIL {text}")
         return 1
     what = args.netlist or f"RTL at SM_WIDTH {args.width}"
-    summary = r"^(?:\w+ unknown in .*|\w+ off its phase .*|\d+ control outputs read .*|reset check .*)$"
+    summary = r"^(?:\w+ (?:unknown|not low) in .*|\w+ off its phase .*|\d+ control outputs read .*|reset check .*)$"
     for line in re.findall(summary, text, re.MULTILINE):
         print(line)
     print(f"{time.time() - start:.0f} s in all")
@@ -75,7 +75,8 @@ def main():
         for line in text.splitlines()[-8:]:
             print(f"  {line}")
         return 1
-    print(f"pass: no control output unknown after a reset of {args.reset_cycles} cycles, {what}")
+    print(f"pass: no control output unknown and the AXI outputs low after a reset of {args.reset_cycles} cycles, "
+          f"{what}")
     return 0
 
 

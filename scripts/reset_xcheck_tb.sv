@@ -73,8 +73,14 @@ module reset_xcheck_tb;
                                         "axi_arready", "axi_rvalid", "axi_rresp", "axi_rdata", "axi_clk_out", "irq"};
   localparam int ClockOut = 9;
 
-  // the divider's toggle is unknown until the release clears it at E + 2
-  localparam int ClockKnown = 3;
+  // the divider's toggle is unknown until its phase is set at E
+  localparam int ClockKnown = 1;
+
+  // the axi_clk logic sees its last reset at E + 2, an axi_clk edge
+  localparam int AxiOutputs = 6;
+  localparam string AxiNames [AxiOutputs] = '{"axi_awready", "axi_wready", "axi_arready", "axi_bvalid", "axi_rvalid",
+                                              "irq"};
+  localparam int AxiLow = 3;
 
   function automatic bit unknown(int index);
     case (index)
@@ -92,12 +98,25 @@ module reset_xcheck_tb;
     endcase
   endfunction
 
+  function automatic logic axi_level(int index);
+    case (index)
+      0: return axi_awready;
+      1: return axi_wready;
+      2: return axi_arready;
+      3: return axi_bvalid;
+      4: return axi_rvalid;
+      default: return irq;
+    endcase
+  endfunction
+
   int reset_cycles;
   int idle_cycles;
   int unknown_cycles [Outputs];
   int first_unknown [Outputs];
   int phase_errors;
   int first_phase_error;
+  int high_cycles [AxiOutputs];
+  int first_high [AxiOutputs];
 
   initial begin
     int failed;
@@ -142,11 +161,18 @@ module reset_xcheck_tb;
           unknown_cycles[i]++;
         end
       end
-      // axi_clk_out high from E + 4 on every second edge
+      // axi_clk_out high from E + 2 on every second edge
       if (cycle >= ClockKnown && !$isunknown(axi_clk_out) && axi_clk_out != (cycle % 2 == 0)) begin
         if (phase_errors == 0)
           first_phase_error = cycle;
         phase_errors++;
+      end
+      for (int i = 0; i < AxiOutputs; i++) begin
+        if (cycle >= AxiLow && axi_level(i) !== 1'b0) begin
+          if (high_cycles[i] == 0)
+            first_high[i] = cycle;
+          high_cycles[i]++;
+        end
       end
       #(Period / 4) clk = 1'b0;
     end
@@ -164,8 +190,17 @@ module reset_xcheck_tb;
       $display("axi_clk_out off its phase in %0d of %0d cycles, first in cycle %0d after reset", phase_errors,
                idle_cycles - ClockKnown, first_phase_error);
     end
-    $display("%0d control outputs read in %0d cycles after a reset of %0d cycles, axi_clk_out from cycle %0d",
-             Outputs, idle_cycles, reset_cycles, ClockKnown);
+    for (int i = 0; i < AxiOutputs; i++) begin
+      if (high_cycles[i] > 0) begin
+        failed++;
+        $display("%s not low in %0d of %0d cycles, first in cycle %0d after reset", AxiNames[i], high_cycles[i],
+                 idle_cycles - AxiLow, first_high[i]);
+      end
+    end
+    $display({$sformatf("%0d control outputs read in %0d cycles after a reset of %0d cycles, ", Outputs, idle_cycles,
+                        reset_cycles),
+              $sformatf("axi_clk_out from cycle %0d, %0d AXI outputs low from cycle %0d", ClockKnown, AxiOutputs,
+                        AxiLow)});
     if (failed > 0)
       $error("reset check failed on %0d outputs", failed);
     else

@@ -268,6 +268,7 @@ package amap_tb_pkg;
     int period_allowances;
     int release_periods [3];
     int first_release_period;
+    int last_release_period;
 
     // outputs after the edge just passed, and before it
     bit obs_smp_ready;
@@ -470,45 +471,39 @@ package amap_tb_pkg;
       end
     endfunction
 
-    // the axi_clk edges of the model against those at the port, from the first release on. Before it the
-    // divider keeps the phase it had, unknown after power-up; the release clears its toggle at E + 2, so
-    // the edges are E + 4, E + 6 and so on
+    // the axi_clk edges of the model against those at the port. Every edge E that samples rst_n high after a
+    // low sets the divider's phase, so axi_clk rises at E + 2, E + 4 and so on. Before the first E the phase
+    // is taken from the first known rise, and a four-state start leaves axi_clk_out unknown until E
     function void follow_axi_clock();
       string seen;
       string expected;
       string phase_source;
 
-      // From a random start the reset pipeline can release at edge 1 or 2, which clears the toggle as a
-      // real release does. The phase is known from edge 3 on.
-      if (cycle == 2) begin
-        long_period_allowed = 1;
-        period_allowances++;
-      end
-
       if (axi_model_known) begin
         if (port_edge == EDGE_UNKNOWN)
-          fail("axi_clk_out unknown at a core edge after the release");
+          fail("axi_clk_out unknown at a core edge after the divider's phase was set");
         else if (edge_is_axi != is_axi_edge(cycle)) begin
           seen = edge_is_axi ? "rose" : "did not rise";
           expected = is_axi_edge(cycle) ? "a rise" : "none";
-          phase_source = release_edge < 0 ? "the first known edge"
-                                          : $sformatf("the release at E + 2 = %0d", release_edge + 2);
-          fail($sformatf("axi_clk_out %s at this core edge, the model expects %s (phase from %s)", seen, expected,
-                         phase_source));
+          phase_source = release_edge < 0 ? "phase taken from the first known edge"
+                                          : $sformatf("phase set at E = %0d", release_edge);
+          fail($sformatf("axi_clk_out %s at this core edge, the model expects %s (%s)", seen, expected, phase_source));
         end
-      end else if (port_edge == EDGE_RISE && cycle >= 3) begin
+      end else if (port_edge == EDGE_RISE) begin
         axi_parity = cycle & 1;
         axi_model_known = 1;
         note("axi_clk_out phase taken from its first known edge");
       end
 
-      if (release_edge >= 0 && cycle == release_edge + 2) begin
-        axi_parity = release_edge & 1;
+      // the phase set at E, after the check of edge E itself
+      if (cycle == release_edge) begin
+        axi_parity = cycle & 1;
         axi_model_known = 1;
         long_period_allowed = 1;
+        last_release_period = -1;
         period_allowances++;
         releases++;
-        if ((release_edge & 1) != fabric_parity)
+        if ((cycle & 1) != fabric_parity)
           releases_off_fabric++;
       end
     endfunction
@@ -525,7 +520,8 @@ package amap_tb_pkg;
     endfunction
 
     // every change of axi_clk_out, in ns; its rises must come on core edges exactly two core periods
-    // apart, except for the period that ends at the first rise after a release, which may last three
+    // apart, except for the period that ends at E + 2, the first rise after the phase is set, which may
+    // last three
     function void axi_clk_change(logic level, logic core_level, real now_ns);
       logic previous_level;
       real gap;
@@ -538,8 +534,10 @@ package amap_tb_pkg;
       if ($isunknown(level) || (level === 1'b1 && previous_level !== 1'b0)) begin
         pin_axi_edge = EDGE_UNKNOWN;
         axi_rise_known = 0;
-        if (long_period_allowed)
+        if (long_period_allowed) begin
           release_periods[0]++;
+          last_release_period = 0;
+        end
         long_period_allowed = 0;
         return;
       end
@@ -577,12 +575,16 @@ package amap_tb_pkg;
           release_periods[2]++;
         end else begin
           fail($sformatf("axi_clk_out rose at edge %0d, %0.3f ns or %0.2f core periods after its previous rise%s",
-                         cycle + 1, gap, periods, long_period_allowed ? ", the first rise after a release" : ""));
+                         cycle + 1, gap, periods, long_period_allowed ? ", the first rise after a phase set" : ""));
         end
-        if (long_period_allowed && releases == 1)
-          first_release_period = periods > 2.5 ? 3 : 2;
+        if (long_period_allowed) begin
+          last_release_period = periods > 2.5 ? 3 : 2;
+          if (releases == 1)
+            first_release_period = last_release_period;
+        end
       end else if (long_period_allowed) begin
         release_periods[0]++;
+        last_release_period = 0;
       end
       long_period_allowed = 0;
       axi_rise_ns = now_ns;
@@ -2985,10 +2987,11 @@ package amap_tb_pkg;
       reg_write(ADDR_INT_ENABLE, 0);
       after_reset_checks();
 
-      // A release between two fabric edges finds the divider's toggle at 0, so one axi_clk period lasts three
-      // core periods and the block runs a core period off the fabric clock. The next release, on a fabric
-      // edge, moves it back the same way.
+      // A release between two fabric edges finds the divider's toggle at 0, so the axi_clk period that ends
+      // at E + 2 lasts three core periods and the block runs a core period off the fabric clock. The next
+      // release, on a fabric edge, moves it back the same way.
       apply_reset_off_fabric(8);
+      check_phase_move(0);
       after_reset_checks();
       bring_up(0);
       configure(2, -2, 1, 2, 0);
@@ -2999,6 +3002,7 @@ package amap_tb_pkg;
       finish_run();
       settle_sets(1, 0);
       apply_reset(8);
+      check_phase_move(1);
       after_reset_checks();
 
       // a clean run after the resets
@@ -3036,6 +3040,17 @@ package amap_tb_pkg;
 
       reset_sweep();
     endtask
+
+    // the release just made set the divider's phase, lengthening the period that ends at E + 2
+    function void check_phase_move(bit on_fabric);
+      if (last_release_period != 3)
+        fail($sformatf("the axi_clk period that ends at E + 2 = %0d lasted %s, expected 3 core cycles",
+                       release_edge + 2, last_release_period > 0 ? $sformatf("%0d core cycles", last_release_period)
+                                                                 : "an unknown time"));
+      if ((axi_parity == fabric_parity) != on_fabric)
+        fail($sformatf("bench: after the release at edge %0d the axi_clk edges are %s the fabric edges, expected %s",
+                       release_edge, parity_name(axi_parity == fabric_parity), parity_name(on_fabric)));
+    endfunction
 
     task automatic issue_clear();
       int id;
@@ -3521,6 +3536,7 @@ package amap_tb_pkg;
       for (int i = 0; i < 3; i++)
         release_periods[i] = 0;
       first_release_period = 0;
+      last_release_period = 0;
 
       smp_valid = 0;
       smp_data = 0;
@@ -3680,17 +3696,17 @@ package amap_tb_pkg;
       $display("axi_clk_out: %0d rises, %0d periods of 2 core cycles, %0d pulses, clk %0.3f ns high for %0.3f ns",
                axi_rises, axi_regular_periods, axi_pulses, core_period_ns, core_high_ns);
       $display({$sformatf("axi_clk_out: %0d releases, %0d off the fabric clock; ", releases, releases_off_fabric),
-                $sformatf("first periods after power-up and releases of 2 core cycles %0d, of 3 %0d, unknown %0d",
-                          release_periods[1], release_periods[2], release_periods[0])});
+                $sformatf("periods ending at E + 2 of 2 core cycles %0d, of 3 %0d, unknown %0d", release_periods[1],
+                          release_periods[2], release_periods[0])});
       if (first_release_period == 0)
         $display("axi_clk_out: divider phase unknown before the first release");
       else
-        $display("axi_clk_out: divider toggle %0d at the first release, period ending at E + 4 of %0d core cycles",
+        $display("axi_clk_out: divider toggle %0d at the first release, period ending at E + 2 of %0d core cycles",
                  first_release_period == 2, first_release_period);
       if (axi_regular_periods == 0 || axi_pulses == 0)
         fail("axi_clk_out showed no period to check");
       if (releases == 0 || release_periods[0] + release_periods[1] + release_periods[2] != period_allowances)
-        fail($sformatf("bench: %0d releases and power-up, %0d first periods after them judged", period_allowances,
+        fail($sformatf("bench: %0d phase sets, %0d periods ending at E + 2 judged", period_allowances,
                        release_periods[0] + release_periods[1] + release_periods[2]));
     endfunction
 

@@ -20,8 +20,9 @@ run                        what it checks
 ``workload``               link always valid, noisy samples, 160 windows, automatic swaps;
                            prints ``FIGURE pairs_per_64_cycles`` and gives the power activity
 ``reset``                  minimum reset from random states, accesses in the first cycle
-                           after reset, resets in mid-traffic, ``axi_phase`` reset timing,
-                           and a minimum reset in every core cycle of eleven kinds of transfer
+                           after reset, resets in mid-traffic, a release off the fabric's
+                           edge and one back on it (each a three-period ``axi_clk_out``
+                           cycle), and a minimum reset in every core cycle of eleven kinds of transfer
                            between the clocks (register write and read, histogram read and
                            preload, each command, both events), each followed by reset
                            values, no stray response and a short run against the model
@@ -43,6 +44,17 @@ run                        what it checks
                            timing for stops before, at and after cycle 63
 ``extremes``               full-range targets and offsets, every scale and bin shift
 =========================  ===================================================================
+
+Every run also checks the forwarded clock at the port.
+The bench drives and samples the AXI bus only on rising edges of
+``axi_clk_out`` as seen at the pin, and compares its own model of the
+``axi_clk`` edges (phase set at ``E``, rises at ``E + 2``, ``E + 4`` and so on)
+with the port at every core edge.
+Each rise must come while ``clk`` is high, each pulse must fall with ``clk``,
+and rises must be exactly two core periods apart, except the period that ends
+at ``E + 2``, which may last two or three.
+The core period is measured in the simulation.
+A run fails when it has checked no period.
 
 In run r06 every run passed on the RTL, and on both netlists from three random
 starts and from all ones.
@@ -117,16 +129,24 @@ specification (`Altair-MAP specification`, Reset).
 The block then idles for 300 core cycles in functional mode, with
 ``smp_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` at 0,
 ``axi_bready`` and ``axi_rready`` at 1, and every other input at 0.
-From the first edge that samples ``rst_n`` high, none of ``smp_ready``,
-``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
-``axi_arready``, ``axi_rvalid``, ``axi_rresp``, ``axi_rdata``,
-``axi_phase`` and ``irq`` may be unknown in any cycle.
+From the first edge that samples ``rst_n`` high (``E``), none of
+``smp_ready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
+``axi_arready``, ``axi_rvalid``, ``axi_rresp``, ``axi_rdata`` and ``irq`` may
+be unknown in any cycle.
+``axi_clk_out`` is judged from ``E + 1``, because the divider's toggle is
+unknown until its phase is set at ``E``, and must rise at ``E + 2``, ``E + 4``
+and so on.
+From ``E + 3`` the AXI ready and valid outputs and ``irq`` must be 0.
 
 The RTL simulation is optimistic, since an ``if`` on an unknown condition
 takes its ``else`` branch, so it can pass a register whose reset is missing
 behind such a condition.
 The netlist simulation does not have that weakness, but it can report an
 unknown that the silicon would resolve, where an unknown reconverges.
+Both take a change of a clock from 0 to unknown as a rising edge, so before
+``E`` the ``axi_clk`` registers are reset by unknown pulses, and a divider
+whose phase were set too late for a known reset edge shows only as an
+unknown ``axi_clk_out``.
 The check reads outputs only, so an unreset register that never reaches an
 output within 300 idle cycles goes unseen.
 
@@ -188,8 +208,8 @@ scan inputs swapped                         placed netlist with the scan inputs 
                                             flops a third of the netlist apart exchanged    and the shift simulation fails
 scan enable cut                             placed netlist with one flop's scan enable      the shift simulation fails
                                             left open
-reset removed                               copy of the RTL without the reset of            ``axi_phase`` is unknown
-                                            ``axi_phase``
+reset removed                               copy of the RTL in which the divider's toggle   ``axi_clk_out`` is unknown
+                                            holds at the phase set
 SLVT over the limit                         ``tests/cases/slvt_over_limit.v``, 4 of 10      the SLVT share fails
                                             cells SLVT
 ==========================================  ==============================================  =======================================

@@ -10,3 +10,11 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
     [get_pins u_clock_gen*/GCLK]
 set_clock_uncertainty -setup 70 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# forwarded axi clock
+# The bridge clocks its side of the bus from axi_clk_out, so the AXI port
+# budgets count from this clock's arrival at the pin.
+create_generated_clock -name axi_clk_out -source [get_pins u_clock_gen*/GCLK] \
+    -master_clock axi_clk -divide_by 1 [get_ports axi_clk_out]
+set_clock_uncertainty -setup 70 [get_clocks axi_clk_out]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk_out]

@@ -172,7 +172,7 @@ north    0.52 - 0.97  ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``,
                       ``axi_bvalid``, ``axi_bready``, ``axi_bresp``,
                       ``axi_arvalid``, ``axi_arready``, ``axi_araddr``,
                       ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``,
-                      ``axi_phase``, ``irq`` (buses from bit 0)
+                      ``axi_clk_out``, ``irq`` (buses from bit 0)
 south    0.56 - 0.95  ``scan_in[0]``, ``scan_out[0]``, ... ``scan_in[7]``,
                       ``scan_out[7]``, ``scan_en``, ``test_mode``, ``rst_n``
 south    0.985        ``clk``

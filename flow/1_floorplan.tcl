@@ -321,7 +321,7 @@ set north_pins {
   axi_bvalid axi_bready axi_bresp
   axi_arvalid axi_arready axi_araddr
   axi_rvalid axi_rready axi_rdata axi_rresp
-  axi_phase irq
+  axi_clk_out irq
 }
 set south_pins {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -86,8 +86,31 @@ foreach inst $macros {
 
 # constraints
 tee -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
-if {[regexp -line {^Warning:} $setup_messages]} {
-  lappend failures "check_setup found unconstrained or unclocked endpoints"
+
+# The timer lists a forwarded clock's output port as an unconstrained
+# endpoint, although its clock is defined there and no data path ends on it,
+# so ports that are clock sources are taken off that list.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set remaining {}
+foreach block [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $setup_messages] {
+  set lines [split $block "\n"]
+  if {[string match "*unconstrained endpoint*" [lindex $lines 0]]} {
+    set others [lsearch -all -inline -not -exact [lmap line [lrange $lines 1 end] {string trim $line}] {}]
+    set others [lmap name $others {expr {$name in $clock_ports ? [continue] : $name}}]
+    if {[llength $others] == 0} {
+      continue
+    }
+    set block "[lindex $lines 0] [join $others {, }]"
+  }
+  lappend remaining $block
+}
+if {[llength $remaining] > 0} {
+  lappend failures "check_setup found unconstrained or unclocked endpoints: [join $remaining {; }]"
 }
 
 # reports

@@ -100,16 +100,58 @@ proc move_load {iterm net} {
   $iterm connect $net
 }
 
-# The macros' clock pins come off the tree until the registers have theirs, so
-# that no macro tree of their own is built.
-set gates {}
-set clock_nets [list $root_net]
+# clock gates: the divider and the core_clk gates on clk, the axi_clk gates behind the divider
+set divider ""
+set core_gates {}
 foreach iterm [loads $root_net] {
-  if {[is_gate [$iterm getInst]]} {
-    lappend gates [$iterm getInst]
-    lappend clock_nets [output_net [$iterm getInst]]
+  set inst [$iterm getInst]
+  if {![is_gate $inst]} {
+    continue
+  }
+  if {[string match $divider_gate [$inst getName]]} {
+    set divider $inst
+  } else {
+    lappend core_gates $inst
   }
 }
+if {$divider eq ""} {
+  flow_error "no divider gate matches $divider_gate"
+}
+set axi_net [output_net $divider]
+set axi_gates {}
+foreach iterm [loads $axi_net] {
+  if {[is_gate [$iterm getInst]]} {
+    lappend axi_gates [$iterm getInst]
+  }
+}
+
+# Each gate gets a tree of its own at one depth, so a gate behind a gate
+# (other than the divider) has no place in this tree.
+foreach gate [concat $core_gates $axi_gates] {
+  foreach iterm [loads [output_net $gate]] {
+    if {[is_gate [$iterm getInst]]} {
+      flow_error "clock gate [[$iterm getInst] getName] stands behind clock gate [$gate getName]"
+    }
+  }
+}
+
+# The forwarded clock leaves through the port buffer of placement, which takes
+# a branch of its own from the divider below.
+set forward_bterm [$block findBTerm $forward_port]
+if {$forward_bterm eq "NULL"} {
+  flow_error "no port $forward_port"
+}
+set forward_cell [driver [$forward_bterm getNet]]
+if {$forward_cell eq "" || ![string match BUF* [[$forward_cell getMaster] getName]] ||
+    [[$forward_cell findITerm A] getNet] ne $axi_net} {
+  flow_error "$forward_port has no port buffer on the divider's output"
+}
+[$forward_cell findITerm A] disconnect
+$forward_cell swapMaster [[ord::get_db] findMaster $forward_buffer]
+
+# The macros' clock pins come off the tree until the registers have theirs, so
+# that no macro tree of their own is built.
+set clock_nets [concat [list $root_net $axi_net] [lmap gate [concat $core_gates $axi_gates] {output_net $gate}]]
 set macro_pins {}
 foreach net $clock_nets {
   foreach iterm [loads $net] {
@@ -119,7 +161,8 @@ foreach net $clock_nets {
     }
   }
 }
-puts "clock gates: [llength $gates], macro clock pins: [llength $macro_pins]"
+puts "clock gates: [llength $core_gates] on core_clk, [llength $axi_gates] on axi_clk and the divider,\
+  macro clock pins: [llength $macro_pins]"
 
 proc registers_behind {net} {
   set found {}
@@ -134,41 +177,42 @@ proc registers_behind {net} {
   return $found
 }
 
-# sinks by tap: free registers by side, each gate whole on the side of its registers
+# sinks by tap: free registers by side, each gate whole on the side of its
+# registers, and everything behind the divider at the axi tap
 set core [$block getCoreArea]
 set split [expr {[microns [$core xMin]] + $tap_split * [microns [$core dx]]}]
-set divider ""
-set sides {west {} east {}}
-set branch_gates {west {} east {}}
+set free {west {} east {} axi {}}
+set branch_gates [dict create west {} east {} axi $axi_gates]
 set served {west {} east {}}
 foreach iterm [loads $root_net] {
   set inst [$iterm getInst]
+  if {$inst eq $divider} {
+    continue
+  }
   if {[is_gate $inst]} {
-    if {[string match $divider_gate [$inst getName]]} {
-      set divider $inst
-      continue
-    }
     set registers [registers_behind [output_net $inst]]
     set side [expr {[lindex [centroid $registers] 0] < $split ? "west" : "east"}]
     dict lappend branch_gates $side $inst
     dict set served $side [concat [dict get $served $side] $registers]
   } else {
     set side [expr {[lindex [center $inst] 0] < $split ? "west" : "east"}]
-    dict lappend sides $side $iterm
+    dict lappend free $side $iterm
     dict lappend served $side $inst
   }
 }
-if {$divider eq ""} {
-  flow_error "no divider gate matches $divider_gate"
+foreach iterm [loads $axi_net] {
+  if {![is_gate [$iterm getInst]]} {
+    dict lappend free axi $iterm
+  }
 }
-set axi_registers [registers_behind [output_net $divider]]
 
 set taps [dict create \
   west [centroid [dict get $served west]] \
   east [centroid [dict get $served east]] \
-  axi [centroid $axi_registers]]
+  axi [centroid [registers_behind $axi_net]]]
 dict for {name location} $taps {
-  puts [format "tap %-4s at %6.1f %6.1f" $name {*}$location]
+  puts [format "tap %-4s at %6.1f %6.1f, %3d gates, %4d free registers" $name {*}$location \
+    [llength [dict get $branch_gates $name]] [llength [dict get $free $name]]]
 }
 
 # root buffer beside the port, and the divider beside it
@@ -181,6 +225,7 @@ foreach iterm [loads $root_net] {
   }
 }
 move_cell $divider $root_location
+$divider swapMaster [[ord::get_db] findMaster $divider_master]
 
 # Trunks run along the south edge and then north to each tap, every one with
 # the same count of buffers, so that the taps are reached at about one time.
@@ -204,50 +249,75 @@ dict for {name location} $taps {
   set stages [expr {max($stages, int(ceil([path_length $root_location $location] / $trunk_buffer_distance)))}]
 }
 
-set trunk_nets [list $root]
+# The divider drives only the first buffers of the axi trunk and of the
+# forwarded branch, both beside it: over the trunk's first segment its delay
+# would grow past the gate budget.
+set trunk_nets [list $root $axi_net]
 set tap_nets {}
 dict for {name location} $taps {
   set net $root
-  set tap_output ""
+  set first 1
   if {$name eq "axi"} {
-    set tap_output [output_net $divider]
-    set net [new_clock_net clock_trunk_axi_in]
-    [$divider findITerm GCLK] disconnect
-    [$divider findITerm GCLK] connect $net
-    lappend trunk_nets $net
+    set net $axi_net
+    set first 0
   }
   set length [path_length $root_location $location]
-  for {set stage 1} {$stage < $stages} {incr stage} {
+  for {set stage $first} {$stage < $stages} {incr stage} {
     set net [buffer $trunk_buffer clock_trunk_${name}_$stage \
       [along $root_location $location [expr {$length * $stage / $stages}]] $net]
     lappend trunk_nets $net
   }
-  set net [buffer $trunk_buffer clock_tap_$name $location $net $tap_output]
+  set net [buffer $trunk_buffer clock_tap_$name $location $net]
   lappend trunk_nets $net
   dict set tap_nets $name $net
 }
-puts "trunk: $stages buffers to each tap"
+puts "trunk: $stages buffers to each tap, one more behind the divider"
+
+# forwarded branch, from the divider to the port buffer in the top row
+set pin_box [[lindex [$forward_bterm getBPins] 0] getBBox]
+set forward_location [list [microns [$pin_box xCenter]] [expr {[microns [$core yMax]] - 0.5}]]
+move_cell $forward_cell $forward_location
+set length [path_length $root_location $forward_location]
+set forward_stages [expr {max(1, int(ceil($length / $trunk_buffer_distance)))}]
+set net $axi_net
+set forward_nets {}
+for {set stage 0} {$stage < $forward_stages} {incr stage} {
+  set net [buffer $trunk_buffer clock_forward_$stage \
+    [along $root_location $forward_location [expr {$length * $stage / $forward_stages}]] $net]
+  lappend forward_nets $net
+}
+[$forward_cell findITerm A] connect $net
+puts "forwarded branch: $forward_stages buffers to [$forward_cell getName] beside $forward_port"
 
 # branches at each tap: the gates, and a buffer of like delay for the free registers
-set tree_nets [list [dict get $tap_nets axi]]
-foreach side {west east} {
-  set tap_net [dict get $tap_nets $side]
-  set location [dict get $taps $side]
-  foreach gate [dict get $branch_gates $side] {
+set tree_nets {}
+set axi_branches {}
+foreach name {west east axi} {
+  set tap_net [dict get $tap_nets $name]
+  set location [dict get $taps $name]
+  set branches {}
+  foreach gate [dict get $branch_gates $name] {
     move_cell $gate $location
     move_load [$gate findITerm CLK] $tap_net
-    lappend tree_nets [output_net $gate]
+    lappend branches [output_net $gate]
   }
-  set free [buffer $branch_buffer clock_branch_$side $location $tap_net]
-  foreach iterm [dict get $sides $side] {
-    move_load $iterm $free
+  if {[llength [dict get $free $name]] > 0} {
+    set branch [buffer $branch_buffer clock_branch_$name $location $tap_net]
+    foreach iterm [dict get $free $name] {
+      move_load $iterm $branch
+    }
+    lappend branches $branch
   }
-  lappend tree_nets $free
+  set tree_nets [concat $tree_nets $branches]
+  if {$name eq "axi"} {
+    set axi_branches $branches
+  }
 }
 
-# The gates have moved, so each takes its test enable from the scan_en net
-# whose driver (a tree buffer, or the port) now stands nearest. The tree is held
-# against repair, so its nets are freed for the move alone.
+# The gates have moved, so the gates of each tap take their test enable from a
+# buffer there, fed from the scan_en net whose driver (a tree buffer, or the
+# port) stands nearest. The divider takes its nearest net directly. The scan_en
+# tree is held against repair, so its nets are freed for the change alone.
 set enable_drivers {}
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending] > 0} {
@@ -267,31 +337,52 @@ while {[llength $pending] > 0} {
     }
   }
 }
-foreach gate [concat $divider [dict get $branch_gates west] [dict get $branch_gates east]] {
-  lassign [center $gate] x y
+
+proc nearest_enable {location} {
+  lassign $location x y
   set best ""
   set best_distance 1e9
-  foreach pair $enable_drivers {
-    lassign $pair net location
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+  foreach pair $::enable_drivers {
+    lassign $pair net source
+    set distance [expr {abs([lindex $source 0] - $x) + abs([lindex $source 1] - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  return $best
+}
+
+proc move_enable {gate net} {
   set enable [$gate findITerm SE]
   set held [$enable getNet]
   $held setDoNotTouch 0
-  $best setDoNotTouch 0
-  move_load $enable $best
+  $net setDoNotTouch 0
+  move_load $enable $net
   $held setDoNotTouch 1
-  $best setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+
+move_enable $divider [nearest_enable [center $divider]]
+foreach name {west east axi} {
+  set gates [dict get $branch_gates $name]
+  if {[llength $gates] == 0} {
+    continue
+  }
+  set location [dict get $taps $name]
+  set feed [nearest_enable $location]
+  $feed setDoNotTouch 0
+  set enable [buffer $scan_en_buffer clock_gate_enable_$name $location $feed [odb::dbNet_create $block clock_gate_enable_${name}_y]]
+  $feed setDoNotTouch 1
+  foreach gate $gates {
+    move_enable $gate $enable
+  }
 }
 detailed_placement
 
 create_ndr -name clock_trunk -width [list M1:M5 *1 [dict get $trunk_ndr layers] *[dict get $trunk_ndr width] M8:Pad *1] \
   -spacing [list M1:M5 *1 [dict get $trunk_ndr layers] *[dict get $trunk_ndr spacing] M8:Pad *1]
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $forward_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -299,6 +390,28 @@ foreach net $trunk_nets {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_buffers \
   -root_buf $tree_root_buffer -apply_ndr none
+
+# The tree builder puts its root buffer at the centre of the sinks, which can
+# leave a gate at the tap driving tens of um of wire. A gate whose tree root
+# stands farther away than the drive distance drives a buffer beside it instead.
+set drive_count 0
+foreach gate [concat $core_gates $axi_gates] {
+  set net [output_net $gate]
+  set sinks [loads $net]
+  if {[llength $sinks] == 1} {
+    lassign [center $gate] gate_x gate_y
+    lassign [center [[lindex $sinks 0] getInst]] root_x root_y
+    if {abs($root_x - $gate_x) + abs($root_y - $gate_y) <= $gate_drive_distance} {
+      continue
+    }
+  }
+  set drive [buffer $tree_root_buffer clock_gate_drive_$drive_count [center $gate] $net]
+  foreach iterm $sinks {
+    move_load $iterm $drive
+  }
+  incr drive_count
+}
+puts "gate drive buffers: $drive_count"
 
 # tree of a branch: the nets that reach registers, and its sinks
 proc tree_of {net} {
@@ -329,11 +442,8 @@ proc tree_of {net} {
 # feeds the nearest register leaf of the branch that took its former clock. Its
 # two clock pins weigh as much as 40 registers, hence the large leaf.
 set branch_of_net {}
-foreach net $tree_nets {
-  set inst [driver $net]
-  if {[is_gate $inst]} {
-    dict set branch_of_net [[$inst findITerm GCLK] getNet] $net
-  }
+foreach gate [concat $core_gates $axi_gates] {
+  dict set branch_of_net [output_net $gate] [output_net $gate]
 }
 set macro_leaves {}
 foreach pair $macro_pins {
@@ -349,7 +459,12 @@ foreach pair $macro_pins {
   if {[dict exists $branch_of_net $old_net]} {
     set branch [dict get $branch_of_net $old_net]
   } else {
-    set branch [output_net [$block findInst clock_branch_[expr {$x < $split ? "west" : "east"}]]]
+    set side [expr {$old_net eq $axi_net ? "axi" : ($x < $split ? "west" : "east")}]
+    set branch_cell [$block findInst clock_branch_$side]
+    if {$branch_cell eq "NULL"} {
+      flow_error "[$macro getName] has no free branch on the $side side to hang on"
+    }
+    set branch [output_net $branch_cell]
   }
   set best ""
   set best_distance 1e9
@@ -393,20 +508,30 @@ proc branch_arrivals {nets} {
   return $result
 }
 
+# Cells added at a tap crowd it, so every measurement follows a legalization.
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Early branches get delay buffers ahead of their gate or branch buffer, one a
 # round, while they lag the branch that was latest by over half a buffer's delay.
-estimate_parasitics -placement
+settle
 set arrivals [branch_arrivals $tree_nets]
-set latest [tcl::mathfunc::max {*}[lmap {net figures} $arrivals {lindex $figures 0}]]
+dict for {net figures} $arrivals {
+  puts [format "unbalanced %-24s mean %6.1f  min %6.1f  max %6.1f  %5d registers" $net {*}$figures]
+}
+set latest [lindex [lsort -real -index 1 [lmap {net figures} $arrivals {list $net [lindex $figures 0]}]] end 0]
 set step {}
 set balance_count 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
+  set target [lindex [dict get $arrivals $latest] 0]
   set before {}
   foreach net $tree_nets {
     set name [$net getName]
     set mean [lindex [dict get $arrivals $name] 0]
     set unit [expr {[dict exists $step $name] ? [dict get $step $name] : $balance_step}]
-    if {$latest - $mean < max($balance_tolerance, 0.5 * $unit)} {
+    if {$target - $mean < max($balance_tolerance, 0.5 * $unit)} {
       continue
     }
     set cell [driver $net]
@@ -419,18 +544,106 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {[dict size $before] == 0} {
     break
   }
-  estimate_parasitics -placement
+  settle
   set arrivals [branch_arrivals $tree_nets]
   dict for {name mean} $before {
     dict set step $name [expr {[lindex [dict get $arrivals $name] 0] - $mean}]
   }
 }
-detailed_placement
-estimate_parasitics -placement
+
+# A delay buffer moves a branch by about 20 ps, so the last one of each branch
+# then takes the size and threshold voltage, of those listed, that brings it
+# nearest its target. The measure gives each name its figure and its target.
+proc trim {cells measure} {
+  set trials {}
+  foreach master $::balance_trim_buffers {
+    dict for {name cell} $cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    settle
+    set figures [{*}$measure]
+    dict for {name cell} $cells {
+      lassign [dict get $figures $name] value target
+      dict lappend trials $name [list [expr {abs($value - $target)}] $master]
+    }
+  }
+  dict for {name cell} $cells {
+    $cell swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 [dict get $trials $name]] 0 1]]
+  }
+  settle
+}
+
+proc branch_means {} {
+  set arrivals [branch_arrivals $::tree_nets]
+  set target [lindex [dict get $arrivals $::latest] 0]
+  dict map {net figures} $arrivals {list [lindex $figures 0] $target}
+}
+
+set last_delay {}
+foreach net $tree_nets {
+  set cell [driver [[clock_input [driver $net]] getNet]]
+  if {[string match clock_balance_* [$cell getName]]} {
+    dict set last_delay [$net getName] $cell
+  }
+}
+if {[dict size $last_delay] > 0} {
+  trim $last_delay branch_means
+}
 dict for {net figures} [branch_arrivals $tree_nets] {
   puts [format "branch %-28s mean %6.1f  min %6.1f  max %6.1f  %5d registers" $net {*}$figures]
 }
-puts "balance buffers: $balance_count"
+puts "balance buffers: $balance_count, target $latest"
+
+# The forwarded clock must reach its pin with the mean axi_clk register, since
+# the bridge's data counts from the pin. Delay buffers go ahead of the port
+# buffer while the pin is early by over half a buffer's delay. The slow corner
+# is the later one, so the late arrivals are its own.
+proc forward_gap {} {
+  set sum 0.0
+  set count 0
+  dict for {net figures} [branch_arrivals $::axi_branches] {
+    lassign $figures mean - - registers
+    set sum [expr {$sum + $mean * $registers}]
+    incr count $registers
+  }
+  set mean [expr {$sum / $count}]
+  set arrival [get_property [get_ports $::forward_port] arrival_max_rise]
+  list $mean $arrival [expr {$arrival - $mean}]
+}
+
+set unit $balance_step
+set forward_count 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  lassign [forward_gap] mean arrival gap
+  if {-$gap < max($balance_tolerance, 0.5 * $unit)} {
+    break
+  }
+  set input [$forward_cell findITerm A]
+  set delayed [buffer $balance_buffer clock_forward_delay_$forward_count [center $forward_cell] [$input getNet]]
+  move_load $input $delayed
+  lappend forward_nets $delayed
+  incr forward_count
+  settle
+  set unit [expr {[lindex [forward_gap] 1] - $arrival}]
+}
+
+proc forward_arrival {} {
+  lassign [forward_gap] mean arrival
+  dict create $::forward_port [list $arrival $mean]
+}
+
+if {$forward_count > 0} {
+  trim [dict create $forward_port [driver [[$forward_cell findITerm A] getNet]]] forward_arrival
+}
+lassign [forward_gap] mean arrival gap
+puts [format "forwarded %s arrival %6.1f, axi_clk register mean %6.1f, difference %+6.1f ps, %d delay buffers" \
+  $forward_port $arrival $mean $gap $forward_count]
+
+# The forwarded branch is balanced by hand, so repair must leave it alone.
+foreach net [concat $forward_nets [list [$forward_bterm getNet]]] {
+  $net setDoNotTouch 1
+  [driver $net] setDoNotTouch 1
+}
 
 follow_clock_tree
 

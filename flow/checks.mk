@@ -110,4 +110,8 @@ checks-cases: $(CHECK_PLACED) $(CHECK_RTL) $(CHECK_MODELS)
 		> $(CASES_DIR)/slvt_over_limit.log 2>&1; then \
 		echo "the cell count passed a netlist with 40 % SLVT cells" >&2; false; fi
 	grep "^FAIL SLVT share" $(CASES_DIR)/slvt_over_limit.log
+	if python3 scripts/count_cells.py --design tests/cases/flop_clock_unreached.v $(addprefix --lef ,$(CHECK_LEFS)) \
+		> $(CASES_DIR)/flop_clock_unreached.log 2>&1; then \
+		echo "the cell count passed a flop clocked through a logic gate" >&2; false; fi
+	grep "^FAIL no path from clk" $(CASES_DIR)/flop_clock_unreached.log
 	@echo "every case failed its check"

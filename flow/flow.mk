@@ -89,13 +89,18 @@ $(FLOW_OUT)/reports/clock_%.rpt: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef sc
 	$(call clock_report,$*,,$@) || { cat $@; false; }
 	@cat $@
 
-# The case must make the clock report fail: limits below what the tree reaches.
+# Each case must make the clock report fail: limits below what the tree
+# reaches, and a forwarded clock that the constraints do not define.
 clock-report-cases: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef
 	@mkdir -p $(FLOW_OUT)/cases
 	if $(call clock_report,fast,tests/cases/clock_limits_tight.tcl,$(FLOW_OUT)/cases/clock_limits_tight.rpt); then \
 		echo "the clock report passed limits below what the tree reaches" >&2; false; fi
 	grep "^FAIL: core_clk insertion" $(FLOW_OUT)/cases/clock_limits_tight.rpt
 	grep "^FAIL: core_clk skew" $(FLOW_OUT)/cases/clock_limits_tight.rpt
+	grep "^FAIL: axi_clk skew with the axi_clk_out pin" $(FLOW_OUT)/cases/clock_limits_tight.rpt
+	if $(call clock_report,fast,tests/cases/clock_forwarded_undefined.tcl,$(FLOW_OUT)/cases/clock_forwarded_undefined.rpt); then \
+		echo "the clock report passed a forwarded clock that the constraints do not define" >&2; false; fi
+	grep "^FAIL: axi_phase is no clock with an arrival at a port of its own" $(FLOW_OUT)/cases/clock_forwarded_undefined.rpt
 
 # pictures
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def scripts/layout_picture.tcl

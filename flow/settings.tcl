@@ -84,6 +84,7 @@ set setup_margin 0.0
 
 # clock tree
 set divider_gate u_clock_gen.*
+set divider_master ICGx2_ASAP7_75t_SL
 set tap_split 0.5
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer_distance 100.0
@@ -94,12 +95,16 @@ set trunk_layers M6-M7
 set branch_buffer BUFx12f_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
+set gate_drive_distance 10.0
 set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_tolerance 5
 set balance_step 20
 set balance_rounds 12
+set balance_trim_buffers {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set forward_port axi_clk_out
+set forward_buffer BUFx4_ASAP7_75t_SL
 set hold_margin 20
 
 # global route

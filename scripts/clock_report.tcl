@@ -2,6 +2,10 @@
 set insertion_limit {core_clk 350 axi_clk 420}
 set skew_limit 80
 
+# Each forwarded clock, by name, is held to the registers of the clock it
+# carries: its pin counts as one more sink in that clock's skew.
+set forwarded {axi_clk_out axi_clk}
+
 if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   source $::env(CLOCK_LIMITS)
 }
@@ -114,6 +118,51 @@ foreach row $rows {
   set limit [dict get $insertion_limit $clock]
   check [expr {$high <= $limit}] [format "%s insertion %.1f ps at %s, limit %s ps" $clock $high $latest $limit]
   check [expr {$skew <= $skew_limit}] [format "%s skew %.1f ps from %s, limit %s ps" $clock $skew $earliest $skew_limit]
+}
+
+# forwarded clocks: late arrival at the pin against the register mean
+say [format "%-12s %-9s %8s %8s %10s  %8s" forwarded registers pin mean difference skew]
+dict for {name master} $forwarded {
+  set port [get_ports -quiet $name]
+  set arrival ""
+  if {[llength $port] == 1 && [llength [get_clocks -quiet $name]] == 1} {
+    set arrival [get_property $port arrival_max_rise]
+  }
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6 || ![dict exists $sinks $master]} {
+    check 0 "$name is no clock with an arrival at a port of its own, or $master reaches no register"
+    continue
+  }
+  set registers [lsearch -all -inline -index 0 [dict get $sinks $master] register]
+  lassign [summary $registers] count mean high low
+  set skew [expr {max($high, $arrival) - min($low, $arrival)}]
+  say [format "%-12s %-9s %8.1f %8.1f %+10.1f  %8.1f" $name $master $arrival $mean [expr {$arrival - $mean}] $skew]
+  check [expr {$skew <= $skew_limit}] [format "%s skew with the %s pin %.1f ps, limit %s ps" $master $name $skew $skew_limit]
+}
+
+# each clock gate's own delay, the latest by clock, and the divider's
+say [format "%-9s %6s %10s  %s" gates count "worst (ps)" "at"]
+set gate_delays {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [get_pins [$inst getName]/CLK]
+  set output [get_pins [$inst getName]/GCLK]
+  set clocks [get_property $input clocks]
+  if {[llength $clocks] == 0} {
+    say "clock gate [$inst getName] takes no clock"
+    continue
+  }
+  set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  if {[string match $divider_gate [$inst getName]]} {
+    say [format "divider %s %.1f ps" [$inst getName] $delay]
+    continue
+  }
+  dict lappend gate_delays [get_name [lindex $clocks 0]] [list $inst $delay]
+}
+dict for {clock items} $gate_delays {
+  set worst [lindex [lsort -real -index 1 $items] end]
+  say [format "%-9s %6d %10.1f  %s" $clock [llength $items] [lindex $worst 1] [[lindex $worst 0] getName]]
 }
 
 if {$failures > 0} {

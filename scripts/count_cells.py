@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -56,28 +57,43 @@ class LefLibrary:
         return self.cell(master)["pins"]
 
 
-def classify(design, library, clock_port):
-    _, loads = gate_netlist.connectivity(design, library)
-
-    # clock network: buffers, inverters and gates reached from the clock port
+# clock network: buffers, inverters and gates reached from the clock port, and
+# the nearest enable gate above each flop (None for the divider or no gate)
+def clock_network(design, loads, clock_port, divider):
     clock_cells = set()
-    pending = [design.resolve(clock_port)]
+    flop_gates = {}
+    pending = [(design.resolve(clock_port), None)]
     while pending:
-        net = pending.pop()
+        net, gate = pending.pop()
         for name, pin in loads.get(net, []):
             if name is None or name in clock_cells:
                 continue
             master, pins = design.instances[name]
             base, _ = gate_netlist.split_vt(master)
+            if re.match(r"(SDF|DFF)", base) and pin == "CLK":
+                flop_gates[name] = gate
+                continue
             if re.match(r"(BUF|HB|INV|CKINV)", base) and pin == "A":
                 output = pins.get("Y")
+                below = gate
             elif base.startswith("ICG") and pin == "CLK":
                 output = pins.get("GCLK")
+                below = gate if fnmatch.fnmatchcase(name, divider) else name
             else:
                 continue
             clock_cells.add(name)
             if output is not None:
-                pending.append(design.resolve(output))
+                pending.append((design.resolve(output), below))
+    return clock_cells, flop_gates
+
+
+def unit_of(name):
+    return name.split(".")[0] if "." in name else "(top)"
+
+
+def classify(design, library, clock_port, divider):
+    _, loads = gate_netlist.connectivity(design, library)
+    clock_cells, flop_gates = clock_network(design, loads, clock_port, divider)
 
     groups = {}
     for name, (master, _) in design.instances.items():
@@ -108,7 +124,7 @@ def classify(design, library, clock_port):
         else:
             group = "logic"
         groups[name] = (group, vt)
-    return groups
+    return groups, flop_gates
 
 
 def core_area(design, library):
@@ -136,6 +152,7 @@ def main():
     parser.add_argument("--core", help="layout (.def) whose rows give the core, if --design is a netlist")
     parser.add_argument("--synth-netlist", help="synthesis netlist, for the starting utilization")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--divider", default="u_clock_gen.*", help="the clock divider's gate, which gates no flop itself")
     parser.add_argument("--slvt-limit", type=float, default=35.0)
     parser.add_argument("--start-target", type=float, default=48.0)
     parser.add_argument("--start-tolerance", type=float, default=0.5)
@@ -151,7 +168,7 @@ def main():
     try:
         library = LefLibrary(args.lef)
         design = gate_netlist.read_design(args.design)
-        groups = classify(design, library, args.clock)
+        groups, flop_gates = classify(design, library, args.clock, args.divider)
         core = None
         if args.core or isinstance(design, gate_netlist.DefDesign):
             core_design = design if isinstance(design, gate_netlist.DefDesign) else gate_netlist.DefDesign(args.core)
@@ -186,6 +203,38 @@ def main():
     say(f"{'share':<14}" + "".join(f"{100.0 * total[vt] / cells:>7.1f}%" for vt in VTS))
     say(f"not counted: {others['macro']} macros ({areas['macro']:.1f} um2), "
         f"{others['physical']} taps, fill and decap cells ({areas['physical']:.1f} um2)")
+
+    # clock gates, and flops behind an enable gate or not, by unit
+    units = {}
+    unreached = []
+    for name, (group, _) in groups.items():
+        if group not in ("flop", "clock gate"):
+            continue
+        row = units.setdefault(unit_of(name), {"gates": 0, "gated": 0, "ungated": 0})
+        if group == "clock gate":
+            row["gates"] += 1
+        elif name not in flop_gates:
+            unreached.append(name)
+        else:
+            row["ungated" if flop_gates[name] is None else "gated"] += 1
+    say()
+    say(f"{'unit':<24}{'gates':>7}{'gated':>8}{'ungated':>9}{'gated %':>9}")
+    for unit in sorted(units, key=lambda unit: (unit == "(top)", unit)):
+        row = units[unit]
+        flops = row["gated"] + row["ungated"]
+        share = f"{100.0 * row['gated'] / flops:.1f}" if flops else "-"
+        say(f"{unit:<24}{row['gates']:>7}{row['gated']:>8}{row['ungated']:>9}{share:>9}")
+    gates = sum(row["gates"] for row in units.values())
+    gated = sum(row["gated"] for row in units.values())
+    flops = gated + sum(row["ungated"] for row in units.values())
+    say(f"{'all':<24}{gates:>7}{gated:>8}{flops - gated:>9}"
+        + (f"{100.0 * gated / flops:>9.1f}" if flops else f"{'-':>9}"))
+    say(f"gated share of all flops {100.0 * gated / flops:.1f} %" if flops else "no flops")
+    say(f"the divider ({args.divider}) counts as a gate, and a flop behind it alone as ungated")
+    if unreached:
+        failures.append(f"no path from {args.clock} through buffers, inverters and clock gates to "
+                        f"{len(unreached)} flops, such as {sorted(unreached)[0]}")
+    say()
 
     slvt = 100.0 * total["SL"] / cells
     if slvt > args.slvt_limit:

@@ -1,0 +1,278 @@
+# spare cells for late changes, sourced by the placement stage after scan
+# stitching and before repair
+
+set spare_block [ord::get_db_block]
+
+# 1.25 times the new cells of the trial synthesis (Altair-MAP late change, Spare cells)
+set spare_channel_groups 14
+set spare_channel_flops 2
+set spare_read_groups 6
+set spare_read_flops 4
+set spare_group {
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_pitch 0.864
+
+proc spare_center {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+proc spare_inst {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    flow_error "spare $name of $master could not be made"
+  }
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# groups of gates on one tie cell, laid out from an anchor in rows of the given width
+proc add_spare_gates {region anchor groups width direction} {
+  global spare_group spare_tie spare_block
+  lassign $anchor x0 y0
+  set pitch [dbu $::spare_pitch]
+  set row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
+  set columns [expr {max(1, int([dbu $width] / $pitch))}]
+  set slot 0
+  for {set group 0} {$group < $groups} {incr group} {
+    set tie_net [odb::dbNet_create $spare_block spare_${region}_tie_${group}]
+    set members {}
+    foreach master [concat $spare_tie $spare_group] {
+      set column [expr {$slot % $columns}]
+      set row [expr {$slot / $columns}]
+      set x [expr {$x0 + round(($column - ($columns - 1) / 2.0) * $pitch)}]
+      set y [expr {$y0 + $direction * $row * $row_height}]
+      set inst [spare_inst $master spare_${region}_${group}_[llength $members] $x $y]
+      if {$master eq $spare_tie} {
+        [$inst findITerm L] connect $tie_net
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $tie_net
+          }
+        }
+      }
+      $inst setDoNotTouch 1
+      lappend members $inst
+      incr slot
+    }
+    $tie_net setDoNotTouch 1
+  }
+}
+
+# clock source of a flop, followed back through buffers and inverters
+proc spare_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# chain of every flop, and the scan input each one feeds, traced from the scan inputs
+set chain_of {}
+set next_scan_input {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$spare_block findBTerm scan_in\[$chain\]] getNet]
+  set previous ""
+  while {$net ne "NULL"} {
+    set sink ""
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+        set sink $iterm
+      }
+    }
+    if {$sink eq ""} {
+      break
+    }
+    if {$previous ne ""} {
+      dict set next_scan_input $previous $sink
+    }
+    set inst [$sink getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      dict set chain_of $inst $chain
+      set previous $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+}
+
+# A spare flop is clocked by the core clock and joins the chain of the
+# nearest flop that a flop follows, one spare a chain so that the chains stay
+# balanced. Where the chain's clock branch differs, a lock-up latch stands
+# on each side of the spare, clocked by its launching flop's clock.
+set used_chains {}
+set spare_latches 0
+proc spare_lockup {launch net} {
+  global spare_block lockup_master spare_latches
+  lassign [spare_center [list $launch]] x y
+  set latch [spare_inst $lockup_master spare_lockup_$spare_latches $x [lindex [spare_row $y] 0]]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set out [odb::dbNet_create $spare_block spare_lockup_${spare_latches}_q]
+  [$latch findITerm Q] connect $out
+  incr spare_latches
+  return $out
+}
+
+proc spare_row {y} {
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  list [expr {($y / $height) * $height}]
+}
+
+proc add_spare_flop {name anchor} {
+  global spare_block spare_flop spare_tie chain_of next_scan_input used_chains
+  lassign $anchor x y
+  set best ""
+  set best_distance 0
+  dict for {inst chain} $chain_of {
+    if {$chain in $used_chains || ![dict exists $next_scan_input $inst] ||
+        ![string match SDFH* [[[[dict get $next_scan_input $inst] getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [spare_center [list $inst]] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_error "no chain left for spare flop $name"
+  }
+  lappend used_chains [dict get $chain_of $best]
+  set next_input [dict get $next_scan_input $best]
+  set next [$next_input getInst]
+
+  set flop [spare_inst $spare_flop $name $x $y]
+  set tie [spare_inst $spare_tie ${name}_tie $x $y]
+  set tie_net [odb::dbNet_create $spare_block ${name}_d]
+  [$tie findITerm L] connect $tie_net
+  [$flop findITerm D] connect $tie_net
+  $tie_net setDoNotTouch 1
+  $tie setDoNotTouch 1
+  [$flop findITerm CLK] connect [[$spare_block findBTerm clk] getNet]
+  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+
+  set scan_net [[$best findITerm QN] getNet]
+  if {[spare_clock_root $best] ne "clk"} {
+    set scan_net [spare_lockup $best $scan_net]
+  }
+  [$flop findITerm SI] connect $scan_net
+  set chain_net [odb::dbNet_create $spare_block ${name}_q]
+  [$flop findITerm QN] connect $chain_net
+  if {[spare_clock_root $next] ne "clk"} {
+    set chain_net [spare_lockup $flop $chain_net]
+  }
+  $next_input disconnect
+  $next_input connect $chain_net
+}
+
+# histogram channels, between the facing columns of each track's macros
+set hold_room [dbu $hold_room_width]
+set keepout [dbu $macro_halo]
+foreach track {0 1} {
+  set macros {}
+  foreach inst [macro_insts fakeregfile_128x64 u_histogram.*] {
+    if {[regexp {g_macro\\?\[([0-7])\\?\]} [$inst getName] -> index] && (($index >> 1) & 1) == $track} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] != 4} {
+    flow_error "found [llength $macros] histogram macros of track $track"
+  }
+  set west {}
+  set east {}
+  set bottom {}
+  set top {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend west [$box xMax]
+    lappend east [$box xMin]
+    lappend bottom [$box yMin]
+    lappend top [$box yMax]
+  }
+  set x0 [tcl::mathfunc::min {*}$west]
+  set x1 [tcl::mathfunc::max {*}$east]
+  set center_x [expr {($x0 + $x1) / 2}]
+  set y0 [tcl::mathfunc::min {*}$bottom]
+  set y1 [tcl::mathfunc::max {*}$top]
+  set width [microns [expr {$x1 - $x0 - 2 * ($keepout + $hold_room)}]]
+
+  # Track 0's channel is the tightest spot of global routing, at 95 to 99%
+  # of what detailed routing can fill, so its spares stand in the free rows
+  # at both mouths of the channel instead.
+  if {$track == 0} {
+    set anchors [list south [list $center_x [expr {$y0 - $keepout - [dbu 0.54]}]] -1 \
+                      north [list $center_x [expr {$y1 + $keepout + [dbu 0.27]}]] 1]
+  } else {
+    set anchors {}
+    foreach part {south middle north} fraction {0.2 0.5 0.8} {
+      lappend anchors $part [list $center_x [expr {round($y0 + $fraction * ($y1 - $y0))}]] 1
+    }
+  }
+  set groups_left $spare_channel_groups
+  set parts [expr {[llength $anchors] / 3}]
+  set flops_left $spare_channel_flops
+  foreach {part anchor direction} $anchors {
+    set groups [expr {int(ceil(double($groups_left) / $parts))}]
+    add_spare_gates track${track}_$part $anchor $groups $width $direction
+    set groups_left [expr {$groups_left - $groups}]
+    if {$flops_left > 0} {
+      add_spare_flop spare_track${track}_${part}_flop $anchor
+      incr flops_left -1
+    }
+    incr parts -1
+  }
+}
+
+# register slave's read multiplexer, at the centroid of the drivers of the read data flops
+set drivers {}
+foreach inst [$spare_block getInsts] {
+  if {[string match u_axi_regs.axi_rdata* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+}
+if {[llength $drivers] < 32} {
+  flow_error "found [llength $drivers] drivers of the read data flops"
+}
+set anchor [spare_center $drivers]
+add_spare_gates read_mux $anchor $spare_read_groups 6.0 1
+for {set flop 0} {$flop < $spare_read_flops} {incr flop} {
+  add_spare_flop spare_read_mux_flop_$flop $anchor
+}
+puts "spare cells: [expr {(2 * $spare_channel_groups + $spare_read_groups) * [llength $spare_group]}] gates,\
+  [expr {2 * $spare_channel_flops + $spare_read_flops}] flops, $spare_latches lock-up latches, at the read multiplexer\
+  ([format %.1f [microns [lindex $anchor 0]]], [format %.1f [microns [lindex $anchor 1]]]) um"

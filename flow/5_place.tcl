@@ -98,17 +98,17 @@ foreach clock [all_clocks] {
   }
 }
 set remaining {}
-foreach block [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $setup_messages] {
-  set lines [split $block "\n"]
+foreach message [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $setup_messages] {
+  set lines [split $message "\n"]
   if {[string match "*unconstrained endpoint*" [lindex $lines 0]]} {
     set others [lsearch -all -inline -not -exact [lmap line [lrange $lines 1 end] {string trim $line}] {}]
     set others [lmap name $others {expr {$name in $clock_ports ? [continue] : $name}}]
     if {[llength $others] == 0} {
       continue
     }
-    set block "[lindex $lines 0] [join $others {, }]"
+    set message "[lindex $lines 0] [join $others {, }]"
   }
-  lappend remaining $block
+  lappend remaining $message
 }
 if {[llength $remaining] > 0} {
   lappend failures "check_setup found unconstrained or unclocked endpoints: [join $remaining {; }]"

@@ -195,6 +195,9 @@ foreach corner $corners {
 # holds at 0, and the reserved sample bits, which reach no logic.
 set no_arcs {clk test_mode scan_en smp_data[14] smp_data[15]}
 
+# the forwarded clock leaves through the tree, with no register on its way
+set forwarded_clocks {axi_clk_out}
+
 foreach corner $corners {
   set cell [lindex [get_lib_cells ${design}_$corner/$design] 0]
   if {$cell eq ""} {
@@ -251,6 +254,9 @@ foreach corner $corners {
     }
     set have [expr {[dict exists $roles $name] ? [dict get $roles $name] : {}}]
     set need [expr {$direction eq "output" ? {{Reg Clk to Q}} : {setup hold}}]
+    if {$name in $forwarded_clocks} {
+      set need {combinational}
+    }
     foreach role $need {
       if {$role ni $have} {
         lappend missing "$name $role"
@@ -258,7 +264,7 @@ foreach corner $corners {
     }
   }
   check [expr {[llength $missing] == 0}] \
-    "$corner model has clock-to-output arcs from clk on every output and setup and hold on every used input[expr {[llength $missing] ? ", lacks [join $missing {, }]" : ""}]"
+    "$corner model has clock-to-output arcs from clk on every output, a clock arc to the forwarded clock, and setup and hold on every used input[expr {[llength $missing] ? ", lacks [join $missing {, }]" : ""}]"
 }
 
 # The block alone in a top of its own, every port wired out, times each arc

@@ -29,6 +29,17 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# axi4-lite and interrupt, timed from the forwarded clock at its pin
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+against = "pin"
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+against = "pin"
+
 # reset, south edge
 [[timing.port]]
 name = "rst_n"
@@ -60,10 +71,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# lock-up latches of the scan stitch
+# lock-up latches of the scan stitch and of the spare flops
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
+names = ["scan_lockup_*", "spare_lockup_*"]
 reason = "a lock-up latch holds the shift data where a chain passes from one clock branch to the next"
 
 [[allow]]

@@ -101,3 +101,13 @@ A record of each run stands beside this table.
      - 0
      - 5,758 cells
      - `r08 sign-off of the landed design <r08_final_signoff.rst>`_
+   * - r09
+     - 4938762
+     - sign-off, whole run, failed structure and record
+     - +106.7 (all paths)
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 5,831 cells
+     - `r09 forwarded clock and clock gating <r09_forwarded_clock_gating.rst>`_

@@ -39,7 +39,7 @@ $(FLOW_OUT)/3_place_global.odb $(FLOW_OUT)/3_place_global.def &: flow/3_place_gl
 $(FLOW_OUT)/4_scan_stitch.odb: flow/4_scan_stitch.tcl $(FLOW_SHARED) $(FLOW_OUT)/3_place_global.odb
 	$(call run_stage,4_scan_stitch)
 
-$(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.def $(FLOW_OUT)/5_place.v &: flow/5_place.tcl $(FLOW_SHARED) $(FLOW_OUT)/4_scan_stitch.odb
+$(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.def $(FLOW_OUT)/5_place.v &: flow/5_place.tcl flow/spares.tcl $(FLOW_SHARED) $(FLOW_OUT)/4_scan_stitch.odb
 	$(call run_stage,5_place)
 
 $(FLOW_OUT)/6_cts.odb: flow/6_cts.tcl $(FLOW_SHARED) $(FLOW_OUT)/5_place.odb

@@ -3,19 +3,33 @@
 
 set spare_block [ord::get_db_block]
 
-# 1.25 times the new cells of the trial synthesis (Altair-MAP late change, Spare cells)
-set spare_channel_groups 14
-set spare_channel_flops 2
-set spare_read_groups 6
-set spare_read_flops 4
-set spare_group {
-  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
-  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
-  XOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R
+# 1.25 times the new cells of the trial ECO synthesis by master, and a few
+# general gates (Altair-MAP late change, Spare cells)
+set spare_channel_mix {
+  OR2x2 80 AND4x1 32 INVx1 14 BUFx4 10 AND2x2 4 AND5x1 3 AND3x1 2 OAI22x1 2
+  NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1
 }
+set spare_read_mix {
+  INVx1 13 OR2x2 4 AO221x1 3 AO32x1 3 OA332x1 3 AND2x2 2 AND4x1 2 OA211x2 2 OA21x2 2 OR3x1 2
+  NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1
+}
+set spare_channel_flops 2
+set spare_read_flops 4
 set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_loads 10
 set spare_flop SDFHx1_ASAP7_75t_R
-set spare_pitch 0.864
+set spare_pitch 0.648
+
+# masters of a mix in an interleaved order, so that any run of them holds each kind in proportion
+proc spare_sequence {mix} {
+  set slots {}
+  foreach {base count} $mix {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend slots [list [expr {($index + 0.5) / $count}] ${base}_ASAP7_75t_R]
+    }
+  }
+  lmap slot [lsort -real -index 0 $slots] {lindex $slot 1}
+}
 
 proc spare_center {insts} {
   set sum_x 0
@@ -26,6 +40,11 @@ proc spare_center {insts} {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
   }
   list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+proc spare_row {y} {
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  list [expr {($y / $height) * $height}]
 }
 
 proc spare_inst {master name x y} {
@@ -39,22 +58,25 @@ proc spare_inst {master name x y} {
 }
 
 # groups of gates on one tie cell, laid out from an anchor in rows of the given width
-proc add_spare_gates {region anchor groups width direction} {
-  global spare_group spare_tie spare_block
+proc add_spare_gates {region anchor masters width direction} {
+  global spare_tie spare_tie_loads spare_block
   lassign $anchor x0 y0
+  set y0 [spare_row $y0]
   set pitch [dbu $::spare_pitch]
   set row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
   set columns [expr {max(1, int([dbu $width] / $pitch))}]
+  set groups [expr {([llength $masters] + $spare_tie_loads - 1) / $spare_tie_loads}]
   set slot 0
   for {set group 0} {$group < $groups} {incr group} {
     set tie_net [odb::dbNet_create $spare_block spare_${region}_tie_${group}]
-    set members {}
-    foreach master [concat $spare_tie $spare_group] {
+    set members [lrange $masters [expr {$group * $spare_tie_loads}] [expr {($group + 1) * $spare_tie_loads - 1}]]
+    set index 0
+    foreach master [concat $spare_tie $members] {
       set column [expr {$slot % $columns}]
       set row [expr {$slot / $columns}]
       set x [expr {$x0 + round(($column - ($columns - 1) / 2.0) * $pitch)}]
       set y [expr {$y0 + $direction * $row * $row_height}]
-      set inst [spare_inst $master spare_${region}_${group}_[llength $members] $x $y]
+      set inst [spare_inst $master spare_${region}_${group}_$index $x $y]
       if {$master eq $spare_tie} {
         [$inst findITerm L] connect $tie_net
       } else {
@@ -65,7 +87,7 @@ proc add_spare_gates {region anchor groups width direction} {
         }
       }
       $inst setDoNotTouch 1
-      lappend members $inst
+      incr index
       incr slot
     }
     $tie_net setDoNotTouch 1
@@ -143,14 +165,10 @@ proc spare_lockup {launch net} {
   return $out
 }
 
-proc spare_row {y} {
-  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-  list [expr {($y / $height) * $height}]
-}
-
 proc add_spare_flop {name anchor} {
   global spare_block spare_flop spare_tie chain_of next_scan_input used_chains
   lassign $anchor x y
+  set y [spare_row $y]
   set best ""
   set best_distance 0
   dict for {inst chain} $chain_of {
@@ -227,30 +245,51 @@ foreach track {0 1} {
   set y1 [tcl::mathfunc::max {*}$top]
   set width [microns [expr {$x1 - $x0 - 2 * ($keepout + $hold_room)}]]
 
-  # Track 0's channel is the tightest spot of global routing, at 95 to 99%
-  # of what detailed routing can fill, so its spares stand in the free rows
-  # at both mouths of the channel instead.
-  if {$track == 0} {
-    set anchors [list south [list $center_x [expr {$y0 - $keepout - [dbu 0.54]}]] -1 \
-                      north [list $center_x [expr {$y1 + $keepout + [dbu 0.27]}]] 1]
-  } else {
-    set anchors {}
-    foreach part {south middle north} fraction {0.2 0.5 0.8} {
-      lappend anchors $part [list $center_x [expr {round($y0 + $fraction * ($y1 - $y0))}]] 1
+  # the track's counting registers, whose cones the change rebuilds
+  set counters {}
+  foreach inst [$spare_block getInsts] {
+    if {[regexp {^u_histogram\.s3_word\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] && $bit / 64 == $track} {
+      lappend counters [lindex [spare_center [list $inst]] 1]
     }
   }
-  set groups_left $spare_channel_groups
-  set parts [expr {[llength $anchors] / 3}]
+  if {[llength $counters] != 64} {
+    flow_error "found [llength $counters] counting registers of track $track"
+  }
+  set counters [lsort -integer $counters]
+  set masters [spare_sequence $spare_channel_mix]
+
+  # Track 0's channel is among the tightest spots of global routing, at 93
+  # to 99% of what detailed routing can fill, so its spares stand in the
+  # free rows at both mouths of the channel instead, shared as its counting
+  # registers lie in the channel's lower and upper half.
+  if {$track == 0} {
+    set lower 0
+    foreach y $counters {
+      if {$y < ($y0 + $y1) / 2} {
+        incr lower
+      }
+    }
+    set share [expr {min(0.75, max(0.25, $lower / 64.0))}]
+    set split [expr {round($share * [llength $masters])}]
+    set parts [list south [list $center_x [expr {$y0 - $keepout - [dbu 0.54]}]] -1 [lrange $masters 0 $split-1] \
+                    north [list $center_x [expr {$y1 + $keepout + [dbu 0.27]}]] 1 [lrange $masters $split end]]
+  } else {
+    set parts {}
+    set count [llength $masters]
+    foreach part {south middle north} quantile {1 3 5} {
+      set first [expr {($quantile - 1) * $count / 6}]
+      set last [expr {($quantile + 1) * $count / 6 - 1}]
+      set y [lindex $counters [expr {$quantile * 64 / 6}]]
+      lappend parts $part [list $center_x $y] 1 [lrange $masters $first $last]
+    }
+  }
   set flops_left $spare_channel_flops
-  foreach {part anchor direction} $anchors {
-    set groups [expr {int(ceil(double($groups_left) / $parts))}]
-    add_spare_gates track${track}_$part $anchor $groups $width $direction
-    set groups_left [expr {$groups_left - $groups}]
+  foreach {part anchor direction members} $parts {
+    add_spare_gates track${track}_$part $anchor $members $width $direction
     if {$flops_left > 0} {
       add_spare_flop spare_track${track}_${part}_flop $anchor
       incr flops_left -1
     }
-    incr parts -1
   }
 }
 
@@ -269,10 +308,14 @@ if {[llength $drivers] < 32} {
   flow_error "found [llength $drivers] drivers of the read data flops"
 }
 set anchor [spare_center $drivers]
-add_spare_gates read_mux $anchor $spare_read_groups 6.0 1
+add_spare_gates read_mux $anchor [spare_sequence $spare_read_mix] 6.0 1
 for {set flop 0} {$flop < $spare_read_flops} {incr flop} {
   add_spare_flop spare_read_mux_flop_$flop $anchor
 }
-puts "spare cells: [expr {(2 * $spare_channel_groups + $spare_read_groups) * [llength $spare_group]}] gates,\
-  [expr {2 * $spare_channel_flops + $spare_read_flops}] flops, $spare_latches lock-up latches, at the read multiplexer\
+set spare_gates 0
+foreach {base count} [concat $spare_channel_mix $spare_channel_mix $spare_read_mix] {
+  incr spare_gates $count
+}
+puts "spare cells: $spare_gates gates, [expr {2 * $spare_channel_flops + $spare_read_flops}] flops,\
+  $spare_latches lock-up latches, at the read multiplexer\
   ([format %.1f [microns [lindex $anchor 0]]], [format %.1f [microns [lindex $anchor 1]]]) um"

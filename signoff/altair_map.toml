@@ -29,17 +29,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# axi4-lite and interrupt, timed from the forwarded clock at its pin
-[[timing.port]]
-name = "axi_*"
-modes = ["func"]
-against = "pin"
-
-[[timing.port]]
-name = "irq"
-modes = ["func"]
-against = "pin"
-
 # reset, south edge
 [[timing.port]]
 name = "rst_n"

@@ -155,6 +155,38 @@ Inside a row the taps stand 50 um apart, offset by 25 um in alternate rows.
 Each well is shared by two rows, so it has a tap every 25 um, and every cell
 lies within about 13 um of a tap along each of its wells.
 
+Spare cells
+-----------
+
+The placement stage adds spare cells for a late change right after scan
+stitching, before repair and legalization, so that they take part in every
+later stage.
+Their mix and count follow a trial synthesis of the late change (saturating
+histogram counters and two overflow flags), whose new cells are mostly OR2
+and AND4 gates on the counter words, with inverters and buffers, at about
+110 cells a track and 24 at the register slave's read multiplexer.
+Each group is about 1.25 times that count.
+
+======================================  =========  ============================================
+place                                   gates      mix
+======================================  =========  ============================================
+track 0 histogram channel, both ends    154        80 OR2x2, 32 AND4x1, 14 INVx1, 10 BUFx4,
+                                                   a few AND2, AND3, AND5 and OAI22, 7
+                                                   general gates
+track 1 histogram channel, three        154        the same
+clusters beside its counting registers
+register slave's read multiplexer       43         inverters, AO and OA gates, general gates
+======================================  =========  ============================================
+
+Eight scan flops stand with them, one on each chain.
+Every spare gate has its inputs tied to a tie cell, one for ten gates, and
+carries ``dont_touch`` with its tie, so that repair leaves it alone.
+The flops stay free, because the tree builder refuses a flop that it may not
+touch.
+Global route put the track-0 channel at 98% of its capacity with or without
+spares, though its rows are only about 40% full, so the spares of track 0
+stand in the free rows at the channel's two ends rather than inside it.
+
 Ports
 -----
 

@@ -1,16 +1,16 @@
 name,figure,value
 altair_map,bench_pairs_per_64_cycles,48
-altair_map,bench_workload_end_ns,13819
-altair_map,bench_workload_start_ns,981
-altair_map,cell_area_um2,5758.47
+altair_map,bench_workload_end_ns,13820
+altair_map,bench_workload_start_ns,983
+altair_map,cell_area_um2,5828.24
 altair_map,core_area_um2,18321.8
 altair_map,die_area_um2,18923.7
 altair_map,excepted_endpoints,0
 altair_map,exceptions,4
-altair_map,hold_slack_ns,0.01611
+altair_map,hold_slack_ns,0.013943
 altair_map,period_ns,1.25
-altair_map,power_mw,81.5859
-altair_map,setup_slack_ns,0.098338
-altair_map,synth_cells,33992
-altair_map,timed_endpoints,29649
-altair_map,wire_length_um,234879
+altair_map,power_mw,81.5703
+altair_map,setup_slack_ns,0.090166
+altair_map,synth_cells,33511
+altair_map,timed_endpoints,29721
+altair_map,wire_length_um,240635

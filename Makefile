@@ -10,7 +10,8 @@
 #   make bench       sign-off lock, design and testbench checks
 #   make early       sign-off constraint and tap checks on the placed layout
 #   make ci          all that CI runs
-#   make signoff     the whole sign-off run on the final layout, outside CI
+#   make signoff     the whole sign-off of the closed design and of the late change, outside CI
+#   make eco         the late change taken on the closed layout (eco.mk)
 #
 # The tools and their options are named in tools/tools.mk.
 
@@ -78,7 +79,7 @@ SIGNOFF = signoff
 # mutants join this list from the first landing whose testbench passes
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: all libs synth sizes flow-include equiv equiv-synth bench early ci signoff clean FORCE
+.PHONY: all libs synth sizes flow-include equiv equiv-synth bench early ci signoff signoff-closed clean FORCE
 
 all: synth
 
@@ -206,11 +207,17 @@ SIGNOFF_RECORD ?=
 
 # Own checks join here: OWN_CHECKS above for the layout's, and flow/checks.mk
 # adds its verification checks to this target's prerequisites.
-signoff: ci sizes equiv-synth finish views $(FINAL_FILES) $(OWN_CHECKS)
+# The late change's sign-off follows in eco.mk, on the layout that this one
+# signs off.
+signoff: signoff-closed
+
+signoff-closed: ci sizes equiv-synth finish views $(FINAL_FILES) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/full
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/sizes $(BUILD)/equiv $(SIGNOFF_DIR) $(LIB_DIR) $(PNR_DIR) $(BUILD)/views $(BUILD)/checks
+	rm -rf $(SYNTH_DIR) $(BUILD)/sizes $(BUILD)/equiv $(SIGNOFF_DIR) $(LIB_DIR) $(PNR_DIR) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco
+
+include eco.mk
 
 FORCE:
 

@@ -22,7 +22,7 @@ checks-reset: $(CHECKS_DIR)/rtl/reset.pass $(CHECKS_DIR)/place/reset.pass
 
 checks-final: $(CHECKS_DIR)/final/scan.pass $(CHECKS_DIR)/final/cells.pass $(CHECKS_DIR)/final/reset.pass
 
-signoff: checks checks-final
+signoff-closed: checks checks-final
 
 # $(call scan_shift,NETLIST,OUT)
 define scan_shift

@@ -111,3 +111,13 @@ A record of each run stands beside this table.
      - 0
      - 5,831 cells
      - `r09 forwarded clock and clock gating <r09_forwarded_clock_gating.rst>`_
+   * - r10
+     - 3687979 (closed-1.0)
+     - sign-off, whole run, SIGNOFF PASS
+     - +90.2 (all paths)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 5,828 cells
+     - `r10 sign-off of the closed design <r10_closed_signoff.rst>`_

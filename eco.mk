@@ -24,7 +24,7 @@ eco_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])
 
 .PHONY: eco eco-source eco-bench eco-synth eco-equiv
 
-eco: $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef $(ECO_PNR)/final.gds
+eco: $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef $(ECO_PNR)/final.gds $(ECO_PNR)/final.png
 
 eco-source: $(ECO_DESIGN)
 
@@ -111,6 +111,10 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/merge_gds.py
 	@tail -n 1 $(ECO_PNR)/logs/final.gds.log
 
 endif
+
+$(ECO_PNR)/final.png: $(ECO_PNR)/final.def scripts/layout_picture.tcl
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) scripts/layout_picture.tcl \
+		> $(ECO_PNR)/logs/final.picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/final.picture.log; false; }
 
 # equivalence of the layout's netlist with the patched RTL
 $(ECO_DIR)/equiv/pass: RTL = $(call eco_list,d["files"])

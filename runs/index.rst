@@ -121,3 +121,13 @@ A record of each run stands beside this table.
      - 0
      - 5,828 cells
      - `r10 sign-off of the closed design <r10_closed_signoff.rst>`_
+   * - r11
+     - a0fe159 on r10's layout
+     - late change, ECO and its sign-off, SIGNOFF PASS
+     - +40.9 (all paths)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 5,834 cells
+     - `r11 the late change on the closed layout <r11_eco.rst>`_

@@ -69,8 +69,8 @@ sinks.
 A gate at the tap that drives a root tens of um away is slow, so a gate
 whose root stands more than 10 um away drives a buffer beside it instead,
 which drives the tree as built.
-Without these drivers, in a build of commit 96fe38a in
-``/var/cache/altair_map/flow_dev/nodrive``, the histogram access gate drove
+Without these drivers, in a development build of commit 96fe38a, the
+histogram access gate drove
 its root 35.3 um away and took 41.3 ps at the slow corner, over the gate
 budget of 40 ps.
 Moving the root itself next to the gate was tried and left, because it
@@ -192,39 +192,46 @@ the derates, which the timer's own latency report includes.
 Results
 -------
 
-The figures below are from a build in ``/var/cache/altair_map/flow_dev`` of
-commit 96fe38a, whose netlist has 12 gates besides the divider (10 on
+The figures below are from the clock report of run r10 (commit 3687979,
+``closed-1.0``), whose netlist has 12 gates besides the divider (10 on
 ``core_clk``, 2 on ``axi_clk``) and 6,448 of its 6,953 flops behind a gate.
 Every check of the clock report passed at every corner.
-The registers include the lock-up latches.
+The registers include the lock-up latches and the spare flops.
 
 ==========  =======  ==========  =========  ========  =========  ========
 clock       corner   registers   mean (ps)  max (ps)  macros,    skew
                                                       max (ps)   (ps)
 ==========  =======  ==========  =========  ========  =========  ========
-core_clk    slow     6,856       226.6      242.7     254.4      36.4
-core_clk    typical  6,856       172.8      185.9     195.5      28.8
-core_clk    fast     6,856       144.9      155.4     163.8      26.3
-axi_clk     slow     110         230.6      233.6     none       5.8
-axi_clk     typical  110         175.2      177.9     none       4.6
-axi_clk     fast     110         146.1      149.4     none       5.3
+core_clk    slow     6,877       241.7      254.6     267.6      31.9
+core_clk    typical  6,877       185.0      195.1     207.2      27.9
+core_clk    fast     6,877       155.7      164.8     175.5      25.6
+axi_clk     slow     111         245.8      250.3     none       8.6
+axi_clk     typical  111         185.5      190.9     none       8.5
+axi_clk     fast     111         153.6      160.7     none       10.7
 ==========  =======  ==========  =========  ========  =========  ========
 
 The insertion delay is the larger of the two maxima.
-At the slow corner the insertion delays stay 95.6 ps (``core_clk``) and
-186.4 ps (``axi_clk``) below their limits, and the worst skew stays 43.6 ps
+At the slow corner the insertion delays stay 82.4 ps (``core_clk``) and
+169.7 ps (``axi_clk``) below their limits, and the worst skew stays 48.1 ps
 below its limit.
-The latest ``core_clk`` sink is a histogram macro clock pin, and the
-earliest is a lock-up latch of the scan chains.
+The latest ``core_clk`` sink is a histogram macro clock pin.
 
 ======================  =========  =========  ==========
 corner                  pin (ps)   mean (ps)  difference
 ======================  =========  =========  ==========
-slow                    235.8      230.6      +5.2 ps
-typical                 180.0      175.2      +4.8 ps
-fast                    149.9      146.1      +3.8 ps
+slow                    247.2      245.8      +1.5 ps
+typical                 188.2      185.5      +2.7 ps
+fast                    156.1      153.6      +2.5 ps
 ======================  =========  =========  ==========
 
+In r10 the divider took 24.8 ps at the slow corner, the worst ``core_clk``
+gate 34.9 ps (the sequencer's tag count) and the worst ``axi_clk`` gate
+31.8 ps (the read response).
+Balancing inserted 38 delay buffers, and the 15 branches ended between
+253.0 and 257.6 ps on placement parasitics.
+
+The rest of this section is from a development build of commit 96fe38a,
+before the spare cells, whose figures differ from r10's by a few ps.
 At clock tree synthesis the pin was balanced to +2.9 ps on placement
 parasitics, with five delay buffers, and routing added about 2 ps.
 The sign-off timing checks passed on this layout, with 48.3 ps of setup
@@ -251,9 +258,8 @@ ungated, ``axi_clk``                A    23          191.5      241.6
 ==================================  ===  ==========  =========  ==========
 
 A trial netlist of commit a16091a, synthesized with a gate for every enable
-of 2 or more flops (27 gates, all on ``core_clk``) and built the same way in
-``/var/cache/altair_map/flow_dev/stress``, took 76 delay buffers and 14
-drivers.
+of 2 or more flops (27 gates, all on ``core_clk``) and built the same way,
+took 76 delay buffers and 14 drivers.
 At the slow corner it reached 36.2 ps of skew, 261.9 ps of insertion delay,
 31.9 ps at the worst gate and a pin 1.9 ps after the ``axi_clk`` mean.
 
@@ -300,7 +306,7 @@ passes the divider and that gate (26.7 ps).
 In run r08 the divider took 55.5 ps at the slow corner, 15.5 ps over its
 budget, because it drove the axi trunk's first segment, about 71 um of wire.
 It now drives only the two buffers beside it, 0.3 and 0.6 um away.
-With the RVT cell that brought it to 39.4 ps, in a build of commit a16091a
-in the same folder, just inside the budget, and the SLVT cell brings it to
+With the RVT cell that brought it to 39.4 ps, in a development build of
+commit a16091a, just inside the budget, and the SLVT cell brings it to
 24.8 ps.
 At the typical and fast corners it takes 18.0 ps and 14.4 ps.

@@ -238,3 +238,56 @@ reviewed in the same way before the RTL changed.
        ``core_clk``.
      - Clock report skew and insertion at every corner, and setup on the
        gate enables in sign-off.
+
+Review of the first closed design
+---------------------------------
+
+A reading of the first signed-off design (run r08) against the plan's
+changes raised five findings, of which the first two are DR-14 and DR-15
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - finding
+     - outcome
+     - covered by
+   * - C-1
+     - serious
+     - ``axi_phase`` could not show the 400 MHz phase.
+     - Replaced by the forwarded clock ``axi_clk_out`` (DR-14, DR-15).
+     - Bench checks of ``axi_clk_out`` in every run; sign-off of r10.
+   * - C-2
+     - serious
+     - The divider divided by one through reset.
+     - Fixed (DR-14).
+     - ``reset`` run and the four-state reset check.
+   * - C-3
+     - serious
+     - Clock gating was met by four gates for 6,954 flops, and every other
+       held group recirculated through a multiplexer.
+     - Every held group of 16 flops or more has a gate, 13 in all, and
+       92.6% of the flops are gated. Gates of ``axi_clk`` groups sit below
+       the divider (DR-18). Smaller groups keep their multiplexer, the
+       largest being the 14-flop read address.
+     - Equivalence of the synthesis and placed netlists; the cell count's
+       gated share; the clock report and sign-off of r10.
+   * - C-4
+     - minor
+     - The divider's gate took 55.5 ps against its 40 ps share of the
+       insertion budget.
+     - It drives two buffers beside it instead of 71 um of trunk, as the
+       SLVT cell, and takes 24.8 ps (r10). The clock-tree page gives the
+       ``axi_clk`` split a second gate.
+     - Clock report of r10 at every corner.
+   * - C-5
+     - minor
+     - No room was set aside for the late change.
+     - Spare cells sized from a trial synthesis of the change stand in both
+       histogram channels and at the read multiplexer. The late change put
+       177 of its 241 new cells on them.
+     - Run r11.
+

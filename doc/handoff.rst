@@ -1,28 +1,33 @@
 Altair-MAP hand-off views
 =========================
 
-Altair-MAP is delivered to the SoC as a hardened block.
-``make views`` writes its views into ``build/views`` from the final layout,
-after the clock tree, routing and extraction, and then reads them back as a
-top would.
-``make signoff`` builds them too.
-Every view names the block ``altair_map``.
+Altair-MAP is delivered to the SoC as a hardened block, in two versions: the
+closed design and the late change taken on it as an ECO.
+``make views`` writes the closed design's views into ``build/views`` from its
+final layout, after the clock tree, routing and extraction, and then reads
+them back as a top would.
+``make eco-views`` does the same for the late change's layout into
+``build/eco/views``.
+``make signoff`` builds both.
+Every view names the block ``altair_map``, and the two sets have the same
+ports, outline and pins.
+None of these files is committed.
 
 Views
 -----
 
-=========================  ================================  ==============================================
-file                       view                              made from
-=========================  ================================  ==============================================
-``altair_map.lef``         block abstract                    the final database
-``altair_map_slow.lib``    timing model, slow corner         the final database, its parasitics and the
-``altair_map_typical.lib`` timing model, typical corner      functional constraints, one corner a session
-``altair_map_fast.lib``    timing model, fast corner
-``altair_map.v``           netlist, without taps and fill    a copy of the final netlist
-``altair_map.spef``        parasitics, for every corner      a copy of the final extraction
-``altair_map.sdc``         functional constraints            the functional set with its files inlined
-``altair_map.gds``         layout                            a copy of the final GDS
-=========================  ================================  ==============================================
+============================  ================================  ==============================================
+file                          view                              made from
+============================  ================================  ==============================================
+``altair_map.lef``            block abstract                    the final database
+``altair_map_slow.lib``       timing model, slow corner         the final database, its parasitics and the
+``altair_map_typical.lib``    timing model, typical corner      functional constraints, one corner a session
+``altair_map_fast.lib``       timing model, fast corner
+``altair_map.v``              netlist, without taps and fill    a copy of the final netlist
+``altair_map.spef``           parasitics, for every corner      a copy of the final extraction
+``altair_map.sdc``            functional constraints            the functional set with its files inlined
+``altair_map.gds``            layout                            a copy of the final GDS
+============================  ================================  ==============================================
 
 The GDS holds no layout for the 15 memories, since the kit's memory views
 have none.
@@ -42,7 +47,7 @@ The pins are those of the floorplan (`Altair-MAP floorplan`, Ports).
 pins                           edge        layer     use
 =============================  ==========  ========  ==========================
 ``smp_*``                      west        M4        signal
-``axi_*``, ``irq``             north       M5        signal
+``axi_*``, ``irq``             north       M5        signal, ``axi_clk_out`` the forwarded clock
 ``clk``, ``rst_n``,            south       M5        signal
 ``test_mode``, ``scan_*``
 ``VDD``                        over all    M9        power, the block's M9 straps
@@ -82,11 +87,14 @@ The uncertainties, derates, loads and port budgets stay in.
 
 Every arc refers to ``clk``.
 
-* Each output has a clock-to-output arc, late and early.
+* Each output but ``axi_clk_out`` has a clock-to-output arc, late and early.
   The early values stand in the timing groups that carry an ``sdf_cond``.
   These arcs include the block's own clock insertion and leave out the
   on-chip-variation derate, which the top applies to the block as to any
   cell.
+* ``axi_clk_out`` is a clock output with a combinational arc from ``clk``
+  through the divider and its own branch of the tree, which is the
+  forwarded clock's insertion delay.
 * Each input has setup and hold constraints that include the derates.
 * ``clk`` has a minimum period, which includes the derates and the 35 ps
   setup uncertainty, and clock-tree arcs that give the insertion delay to
@@ -96,13 +104,21 @@ Every arc refers to ``clk``.
   no logic.
 
 The registers of the AXI4-Lite slave run on ``axi_clk``, which rises on
-every second edge of ``clk``.
-The models cannot tell those edges apart, so the arcs of the ``axi_*`` ports,
-``axi_phase`` and ``irq`` count from every rising edge of ``clk``.
-A top that times these ports with the model alone gives them one ``clk``
-period where the block has two, which is pessimistic.
-Integration must decide whether to give those paths their second cycle back
-with an exception of its own.
+every second edge of ``clk``, and the block's own constraints time the AXI
+and ``irq`` ports from ``axi_clk_out`` at its pin.
+A Liberty model can relate setup, hold and clock-to-output arcs only to an
+input clock pin, so the models cannot give these arcs against
+``axi_clk_out``, and they count from every rising edge of ``clk``.
+A top that times these ports with the models alone gives them one ``clk``
+period where the block has two, which is pessimistic by 1.25 ns on setup
+and exact on hold.
+The bridge's own timing against ``axi_clk_out`` at the top needs a
+generated clock on the instance's ``axi_clk_out`` pin, divided by two from
+``clk`` with the model's clock arc as its latency.
+Integration can give the AXI paths their second cycle back with an
+exception of its own, because the AXI outputs change, and the inputs are
+sampled, only on ``axi_clk`` edges (checked at every core edge by the
+testbench).
 
 A top that times the block flat, with ``altair_map.v`` and
 ``altair_map.spef``, needs none of this.
@@ -114,7 +130,9 @@ Constraints
 and port files inlined in the order in which it sources them.
 It is made the same way as the synthesis hand-off constraints.
 It still sources the sign-off SDC helper for ``at_mean_arrival``, which sets
-the port budgets against the mean clock arrival at the block's registers.
+the sample link's budgets against the mean clock arrival at the block's
+registers, and it defines ``axi_clk_out`` on its port, from which the AXI
+budgets count.
 A session must set ``::clock_tree_built`` to 1 before it reads the file on
 the routed block, or the budgets count from ``clk`` itself.
 The shift mode has no hand-off constraints and no model.
@@ -123,7 +141,8 @@ Checks
 ------
 
 ``make views`` ends with a session that reads the views back and writes
-``build/pnr/reports/views.rpt``.
+``build/pnr/reports/views.rpt``, and ``make eco-views`` writes
+``build/eco/pnr/reports/views.rpt`` for the late change.
 It fails on the first view that it can't read and on any of these checks.
 
 * The abstract is a block of the frozen outline, every signal pin is one
@@ -132,8 +151,9 @@ It fails on the first view that it can't read and on any of these checks.
 * The netlist holds one module, with the abstract's ports and directions.
 * Each model has the abstract's ports with their directions, the supply
   pins ``VDD`` and ``VSS``, a clock-to-output arc from ``clk`` on every
-  output, and setup and hold arcs from ``clk`` on every input but those
-  listed above.
+  output but ``axi_clk_out``, a clock arc from ``clk`` to ``axi_clk_out``,
+  and setup and hold arcs from ``clk`` on every input but those listed
+  above.
 * With the block alone in a top, its ports wired out and ``clk``
   propagated, every port is timed at every corner.
   On every output the clock to output falls from slow through typical to
@@ -146,22 +166,30 @@ lacks shows in the arc check alone.
 
 The report ends with a few arcs at each corner, for a ``clk`` of 0 ps slew
 and outputs without load.
-These were the values on the layout at the time of writing, whose worst
-setup slack at the slow corner was 83.3 ps.
+The table gives them for the closed design in run r10 (commit 3687979) and,
+where they differ, for the late change in run r11.
 
-===================  =========================  =======  ========  =======
-port                 arc                        slow     typical   fast
-===================  =========================  =======  ========  =======
-``smp_ready``        clock to output, late      395.3    283.9     222.3
-``axi_rdata[0]``     clock to output, late      381.1    266.9     204.3
-``axi_rdata[0]``     clock to output, early     364.3    255.7     196.2
-``smp_valid``        setup                      185.3    99.1      51.8
-``smp_valid``        hold                       106.1    97.1      91.5
-``axi_wvalid``       setup                      239.4    147.9     95.3
-``clk``              minimum period             1166.7   854.6     725.2
-===================  =========================  =======  ========  =======
+===================  =========================  =======  ========  =======  ============
+port                 arc                        slow     typical   fast     r11, slow
+===================  =========================  =======  ========  =======  ============
+``smp_ready``        clock to output, late      391.0    284.1     225.4    391.0
+``irq``              clock to output, late      401.1    290.2     229.0    401.1
+``axi_rdata[0]``     clock to output, late      384.7    274.1     213.1    387.8
+``axi_rdata[0]``     clock to output, early     362.5    259.3     202.4    365.7
+``axi_bvalid``       clock to output, late      402.7    289.5     228.0    402.7
+``smp_valid``        setup                      127.4    57.0      19.1     127.4
+``smp_valid``        hold                       114.8    107.1     100.4    114.8
+``axi_wvalid``       setup                      19.7     -7.7      -19.0    19.7
+``axi_wvalid``       hold                       85.3     85.6      83.8     85.3
+``clk``              minimum period             1168.3   804.1     680.4    1224.2
+===================  =========================  =======  ========  =======  ============
 
 All values are in ps.
+The late change's minimum period rises by 55.9 ps at the slow corner, by
+the saturating increment, and stays below the 1,250 ps period.
+Arcs through the memories rest on their typical-only views with a 10% derate,
+so those arcs, and the minimum period where it ends at a memory pin, are
+estimates.
 
 What is not checked
 -------------------

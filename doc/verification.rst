@@ -56,30 +56,32 @@ at ``E + 2``, which may last two or three.
 The core period is measured in the simulation.
 A run fails when it has checked no period.
 
-In run r06 every run passed on the RTL, and on both netlists from three random
-starts and from all ones.
-Coverage reached 99.6% of lines and 99.5% of branches.
+In runs r10 and r11 every run passed on the RTL, and the sign-off command's
+netlist simulations passed all 24 of their items, for the closed design and
+the late change.
+Coverage reached 99.6% of lines and 99.5% of branches in both.
 
 Mutants
 -------
 
-In run r06 the benches caught 28 of 30 drawn mutants and 20 of 20 in control
-logic.
-The two survivors change no output under any input after reset, so no test
-can catch them:
+In run r10 the benches caught 29 of 30 drawn mutants and 20 of 20 in control
+logic, and in run r11 the late change's benches caught the same share of its
+own draw.
+The one survivor, drawn in both, changes no output under any input after
+reset, so no test can catch it:
 
 - ``u_sequencer.phase[0]`` stuck at 1 in the comparison of the FLUSH state
-  (``rtl/amap_sequencer.sv``, line 134) also matches DRAIN_LAST. It only
+  (``rtl/amap_sequencer.sv``, line 140) also matches DRAIN_LAST. It only
   differs when ``evt_drain_done`` arrives in DRAIN_LAST, and the drain marker
   leaves on the last step of that period and reaches the histogram 13 cycles
   into FLUSH, at a fixed latency.
-- ``u_histogram.access_wstrb[3]`` inverted (``rtl/amap_histogram.sv``, line
-  248) toggles in every cycle without a load. The strobes are used only two
-  cycles after they are loaded, and loads are at least six cycles apart, so the
-  loaded value is the one used.
 
-The sign-off command's proofs of both timed out; the reasons above come from
-reading the design and from simulation.
+The draw of run r08 also left ``u_histogram.access_wstrb[3]`` inverted, which
+toggled in every cycle without a load and was used only after a load.
+Those registers are now behind the access request's clock gate and have no
+load multiplexer, and that mutant was not drawn again.
+The sign-off command's proofs of the survivors timed out; the reasons above
+come from reading the design and from simulation.
 
 Own checks
 ----------

@@ -18,6 +18,12 @@ The outline, the pins, the macros and every target stay as they are, and
 the new cells stand beside the histogram macros and the register slave's read
 multiplexer.
 
+.. image:: images/eco_routed.png
+   :width: 400
+   :alt: routed layout after the late change
+
+The picture is the layout after the change, from run r12.
+
 Logic
 -----
 

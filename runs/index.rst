@@ -131,3 +131,13 @@ A record of each run stands beside this table.
      - 0
      - 5,834 cells
      - `r11 the late change on the closed layout <r11_eco.rst>`_
+   * - r12
+     - 32988fb
+     - sign-off of both designs, whole run, SIGNOFF PASS twice
+     - +90.2 / +40.9 (closed / late change)
+     - 0
+     - +13.9 / +14.1
+     - 0
+     - 0
+     - 5,828 / 5,834 cells
+     - `r12 release sign-off of both designs <r12_release_signoff.rst>`_

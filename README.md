@@ -5,37 +5,52 @@ It takes one joint sample of two readers per cycle from the read channel,
 decodes both tracks with a windowed max-log-MAP detector over a 16-state joint
 trellis, and counts each decoded bit's log-likelihood ratio in histograms that
 firmware reads over AXI4-Lite.
-The block is flat, in ASAP7, at 800 MHz, with 15 SRAM macros.
+The block is flat, in ASAP7, at 800 MHz, with 15 SRAM macros, and forwards
+its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 
-![routed layout](doc/images/routed.png)
+<img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off.**
-`make signoff` from a clean checkout of commit 86ee5da (run r08) ended with
-`SIGNOFF PASS altair_map: 29 passed`, and the project's own checks passed.
-The late ECO has not been taken yet.
+**Status: signed off, closed design and late change.**
+`make signoff` from a clean checkout of commit 32988fb (run r12)
+ended with `SIGNOFF PASS altair_map` and `SIGNOFF PASS altair_map_eco`, and
+the project's own checks passed on both.
+The closed design is tagged `closed-1.0` (commit 3687979, run r10), and the
+late change, counters that saturate with sticky overflow flags in `STATUS`
+bits 9:8, is taken on its routed database as an ECO (run r11).
+The release tag `v1.0` stands on the commit that records run r12, which
+changes only documents and run records against 32988fb; tags may not carry
+over, so the commits are written here.
 
 ## Targets and results
 
-All figures are from run r08 (commit 86ee5da).
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted
 parasitics.
+Closed-design figures are from run r10 (commit 3687979) and late-change
+figures from run r11 (commit a0fe159 on r10's layout); run r12
+rebuilt both from a clean checkout and gave the same figures.
 
-| target (specification) | limit | result |
-|---|---|---|
-| core clock, setup | 1.25 ns, slack >= 0 | +98.3 ps (func, SS) |
-| AXI clock (core divided by 2), setup | 2.5 ns, slack >= 0 | included in the func worst slack |
-| hold, func and shift | slack >= 0, 8 ps uncertainty | +16.4 ps func, +16.1 ps shift (FF) |
-| scan shift clock | 10 ns | +4,667 ps setup (SS) |
-| insertion delay | <= 350 ps core, <= 420 ps AXI | 245.1 ps core, 228.3 ps AXI (SS, own clock report) |
-| skew | <= 80 ps | 27.7 ps core, 6.8 ps AXI (SS, own clock report) |
-| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) |
-| cells | about 50,000 planned, corrected to about 34,000 | 34,007 after synthesis at `SM_WIDTH` 10, 37,629 placed |
-| outline | 3:2, 48% starting utilization | 168.48 x 112.32 um die, 47.96% |
-| SLVT share | <= 35% of cells | 1.2% (own cell count) |
-| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS, with at least the specification's macro power |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access |
-| DRC, LVS, router markers | none | 0, 0, 0 |
+| target (specification) | limit | closed design (r10) | late change (r11) |
+|---|---|---|---|
+| core clock, setup | 1.25 ns, slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) |
+| AXI clock (core divided by 2), setup | 2.5 ns, slack >= 0 | in the func worst slack | in the func worst slack |
+| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) |
+| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) |
+| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met |
+| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) |
+| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) |
+| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps |
+| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 |
+| cells | about 50,000 planned, corrected to about 34,000 | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed |
+| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 |
+| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged |
+| SLVT share | <= 35% of cells | 1.1% | 1.1% |
+| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 |
+| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added |
 
+Insertion delay, skew and the forwarded clock are from the project's clock
+report; the gated share, SLVT share and utilization from its cell count.
 The planned size was corrected because the synthesized design came to 33,900
 cells at the widest legal state metric (run r01); nothing was added to reach
 the plan's figure.
@@ -43,13 +58,20 @@ The macros have typical-only timing views, so paths through them, power and
 drop are estimates.
 Runs and their records are in `runs/`.
 
-## RTL freeze
+## What changed since the first sign-off
 
-The RTL is frozen at commit 270dd4d, with the outline frozen in the flow's
-settings: die 168.48 x 112.32 um, core 166.32 x 110.16 um (18,322 um2),
-starting utilization 47.96%.
-An RTL change from here on needs a reason from a report, a review or a failing
-test, written in its commit.
+- `axi_phase` is replaced by the forwarded clock `axi_clk_out`, and the AXI
+  budgets count from its pin (DR-15).
+- The divider keeps dividing through reset, and its phase is set once, at the
+  first edge that samples `rst_n` high (DR-14).
+- Every held register group of 16 flops or more is clock gated, the
+  `axi_clk` groups below the divider (DR-18).
+- The divider's gate drives two buffers beside it instead of 71 um of trunk,
+  and takes about 25 ps of the AXI insertion delay instead of 55.5 ps.
+- Spare cells, sized from a trial synthesis of the late change, stand in both
+  histogram channels and beside the register slave's read multiplexer.
+
+`doc/design_review.rst` lists each finding with what covers it.
 
 ## Build and test
 
@@ -58,8 +80,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis, the layout through placement, equivalence of the placed
 netlist with the RTL, the early sign-off run, the floorplan check and the
 project's own checks.
-`make signoff` builds everything to GDS and runs the whole sign-off and the
-project's own checks, in about 16 minutes on 8 threads.
+`make signoff` builds the closed design to GDS and signs it off, then takes
+the late change on that layout (`eco.mk`, patch series in `eco/`) and signs
+it off with `signoff/altair_map_eco.toml`, each with its hand-off views and
+the project's own checks, in about 22 minutes on 8 threads (run r12).
+The hand-off views land in `build/views` and `build/eco/views`
+(`doc/handoff.rst`).
 
 The tools, their versions and which runs each step are listed in
 `tools/README.rst`.
@@ -68,21 +94,27 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 
 ## Open items
 
-- `axi_phase` toggles alike in both 400 MHz phases, so it cannot show a reset
-  released on the wrong core edge. The release rule is specified and left to
-  integration (`doc/integration.rst`).
-- The divider's clock gate takes 55.5 ps against its 40 ps budget; the AXI
-  insertion delay is still 192 ps inside its limit.
-- Two mutants survive as equivalent (`doc/verification.rst`).
-- The Liberty views time the AXI ports against every core clock edge, which is
-  pessimistic at the top (`doc/handoff.rst`).
+- The late change costs 49 ps of setup on the saturating increment (+40.9 ps
+  left), and 64 of its 239 new gates went into free room next to their
+  targets rather than onto spares, mostly in track 0's channel, whose spares
+  stand at its ends because the channel's routing is at 98%.
+- One mutant survives in both designs, argued equivalent in
+  `doc/verification.rst`.
+- The Liberty views time the AXI ports against every core clock edge, which
+  is pessimistic by one core period at the top (`doc/handoff.rst`).
+- The sign-off DRC deck samples 41 of the die's 204 windows, as the command
+  draws them.
+- The project's four-state reset check, like the simulator, takes a change of
+  a clock from 0 to unknown as an edge (`doc/verification.rst`).
+- No limit in the locked file was found to misstate the requirements.
 
 ## Documents
 
 - `doc/specification.rst`, the specification with its floorplan and clocking
 - `doc/interface.rst`, ports, registers and every collision's outcome
-- `doc/integration.rst`, what the SoC must provide
+- `doc/integration.rst`, what the SoC must provide, and the forwarded clock
 - `doc/floorplan.rst` and `doc/clock_tree.rst`, the layout as built
 - `doc/verification.rst`, the testbench and the project's own checks
 - `doc/design_review.rst`, the review findings and what covers each
+- `doc/eco.rst`, the late change and how it is taken
 - `doc/handoff.rst`, the hand-off views and how they were checked

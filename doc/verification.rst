@@ -83,6 +83,23 @@ load multiplexer, and that mutant was not drawn again.
 The sign-off command's proofs of the survivors timed out; the reasons above
 come from reading the design and from simulation.
 
+Known gaps
+----------
+
+- Under Verilator with random initial values the assertion
+  ``candidate_spread`` in ``rtl/amap_acs_array.sv`` can fire at the first
+  clock edges, before the internal reset has been active, because its
+  ``disable iff (reset)`` sees a random 0 there.
+  The sign-off command's RTL runs start from zeros and its netlist runs carry
+  no assertions, so neither shows it.
+  With assertions off, 240 random-start runs of the 12 runs passed, with both
+  values of the divider's toggle at the first release.
+- A one-cycle high glitch of ``rst_n`` sets the divider's phase without a
+  reset; the bench's model handles it, but no run drives it.
+- The spacing check of ``axi_clk_out`` is not seen to fail on a run without
+  any checked period on its own, since the edge model fails first on every
+  bad input tried.
+
 Own checks
 ----------
 

@@ -106,6 +106,15 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
   draws them.
 - The project's four-state reset check, like the simulator, takes a change of
   a clock from 0 to unknown as an edge (`doc/verification.rst`).
+- Under Verilator with random initial values, the RTL assertion
+  `candidate_spread` in the ACS array can fire before the internal reset is
+  first active; the sign-off runs start from zeros and do not show it, and
+  the RTL stays as tagged (`doc/verification.rst`).
+- The bench models a one-cycle high glitch of `rst_n` (a phase set without a
+  reset), but no run drives one.
+- The late change's routing stage repeats the closed design's write-out steps
+  (database, DEF, netlist, extraction), because the closed design's scripts
+  stay as tagged.
 - No limit in the locked file was found to misstate the requirements.
 
 ## Documents

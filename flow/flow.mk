@@ -135,47 +135,69 @@ floorplan-check-cases: $(FLOW_OUT)/2_power_grid.odb $(FLOW_OUT)/5_place.odb
 		echo "the check passed a port on the wrong edge" >&2; false; fi
 	grep "^FAIL" $(FLOW_OUT)/cases/port_moved.log
 
-# hand-off views: abstract, timing model at each corner, netlist, parasitics,
-# constraints and GDS, then the views read back as the top reads them
+# hand-off views: abstract, constraints and timing model for each mode and
+# corner, netlist, parasitics, GDS and the top's constraints for the AXI
+# ports, then the views read back as the top reads them
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
-VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
-	$(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).gds
-VIEW_MODEL_SDC = $(FLOW_OUT)/timing_model.sdc
+VIEW_MODES = func shift
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_MODELS = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).lib)
+VIEW_MODELS_func = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib)
+VIEW_MODELS_shift = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+VIEW_SDCS = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
+VIEW_TOP_SDC = $(VIEWS_DIR)/$(DESIGN)_top_axi.sdc
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(DESIGN).v \
+	$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds
+VIEW_WORK = $(FLOW_OUT)/views
 
 .PHONY: views
 
 views: $(FLOW_OUT)/reports/views.rpt
 
-# $(call run_views,VIEW) runs flow/10_views.tcl for one view and keeps its log
+# $(call run_views,VIEW,LOG,ENVIRONMENT) runs flow/10_views.tcl for one view
 define run_views
 @mkdir -p $(FLOW_LOGS) $(VIEWS_DIR)
-VIEW=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEW_MODEL_SDC) $(PNR) flow/10_views.tcl \
-	> $(FLOW_LOGS)/10_views_$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/10_views_$(1).log; false; }
+$(3) VIEW=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/10_views.tcl \
+	> $(FLOW_LOGS)/10_views_$(2).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/10_views_$(2).log; false; }
 endef
 
-# functional constraints with the files they source inlined
+# each mode's constraints with the files they source inlined
 inline_sdc = awk '/^set here / { next } \
 	/^source \[file join \$$here / { name = $$5; sub(/\]$$/, "", name); \
 	    while ((getline line < ("constraints/" name)) > 0) print line; next } \
 	{ print }' $(1)
 
-$(VIEWS_DIR)/$(DESIGN).sdc: $(FLOW_CONSTRAINTS)
+$(VIEW_WORK)/%.sdc: constraints/%.sdc $(FLOW_CONSTRAINTS)
 	@mkdir -p $(@D)
-	$(call inline_sdc,$(FUNC_SDC)) > $@
+	$(call inline_sdc,$<) > $@
+
+# mode and corner of a view case such as func_slow
+case_mode = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
+
+.SECONDEXPANSION:
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc flow/10_views.tcl $(FLOW_SHARED) \
+		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
+	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$<)
+	@grep -h "references:" $(FLOW_LOGS)/10_views_sdc_$*.log
 
 # The model takes no driving cell, which it would count into every arc.
-$(VIEW_MODEL_SDC): $(VIEWS_DIR)/$(DESIGN).sdc
+$(VIEW_WORK)/model_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: flow/10_views.tcl $(FLOW_SHARED) $(FLOW_OUT)/final.odb
-	$(call run_views,abstract)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_WORK)/model_%.sdc flow/10_views.tcl $(FLOW_SHARED) \
+		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
+	$(call run_views,model,model_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$<)
+	@grep -h "worst setup slack" $(FLOW_LOGS)/10_views_model_$*.log
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: flow/10_views.tcl $(FLOW_SHARED) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef \
-		$(VIEW_MODEL_SDC) | libs
-	$(call run_views,$*)
-	@grep -h "worst setup slack" $(FLOW_LOGS)/10_views_$*.log
+$(VIEW_TOP_SDC): constraints/top/axi.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: flow/10_views.tcl $(FLOW_SHARED) $(FLOW_OUT)/final.odb
+	$(call run_views,abstract,abstract)
 
 $(VIEWS_DIR)/$(DESIGN).v: $(FLOW_OUT)/final.v
 	@mkdir -p $(@D)
@@ -189,8 +211,76 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_OUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_OUT)/reports/views.rpt: flow/10_views.tcl $(FLOW_SHARED) $(VIEW_FILES)
+# checks of the views as the top reads them, one mode or corner a session
+VIEW_PERIOD_func = 1250
+VIEW_PERIOD_shift = 10000
+VIEW_CHECKS = $(foreach mode,$(VIEW_MODES),block_$(mode)) $(foreach case,$(VIEW_CASES),sdc_$(case)) \
+	$(foreach corner,$(VIEW_CORNERS),top_$(corner))
+VIEW_REPORTS = $(foreach check,$(VIEW_CHECKS),$(VIEW_WORK)/check_$(check).rpt)
+VIEW_CHECK_FILES = scripts/check_views.tcl $(FLOW_SHARED)
+
+# $(call check_views,CHECK,REPORT,ENVIRONMENT)
+define check_views
+@mkdir -p $(dir $(2))
+$(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(2) \
+	$(PNR) scripts/check_views.tcl > $(2).log 2>&1
+endef
+
+# each port's slacks under the sign-off constraints, for the hand-off files to match
+$(VIEW_WORK)/ports_%.txt: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc $(VIEW_CHECK_FILES) $(FLOW_OUT)/final.odb \
+		$(FLOW_OUT)/final.spef | libs
+	$(call check_views,ports,$(VIEW_WORK)/ports_$*.rpt,VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$< VIEWS_PORTS=$@) \
+		|| { tail -n 20 $(VIEW_WORK)/ports_$*.rpt.log; false; }
+
+$(VIEW_WORK)/check_block_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+		$$(VIEW_MODELS_$$*)
+	$(call check_views,block,$@,VIEWS_MODE=$* VIEWS_PERIOD=$(VIEW_PERIOD_$*)) || { cat $@; false; }
+
+$(VIEW_WORK)/check_sdc_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEW_WORK)/ports_%.txt \
+		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
+	$(call check_views,sdc,$@,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
+		VIEWS_PORTS=$(VIEW_WORK)/ports_$*.txt VIEWS_AXI_CLOCK=axi_clk) || { cat $@; false; }
+
+# the same on one line, for a shell condition
+check_views_case = $(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(2) \
+	$(PNR) scripts/check_views.tcl > $(2).log 2>&1
+
+# $(call check_top,CORNER,TOP_SDC,REPORT)
+check_top = VIEWS_CHECK=top VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(3) VIEWS_CORNER=$(1) \
+	VIEWS_PERIOD=$(VIEW_PERIOD_func) VIEWS_TOP_SDC=$(2) $(PNR) scripts/check_views.tcl > $(3).log 2>&1
+
+$(VIEW_WORK)/check_top_%.rpt: $(VIEW_CHECK_FILES) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_func_%.lib | libs
 	@mkdir -p $(@D)
+	$(call check_top,$*,$(VIEW_TOP_SDC),$@) || { cat $@; false; }
+
+# Each case must make a check fail: the AXI domain check held to core_clk,
+# and the top's check with the AXI multicycles left out or counted on the
+# other clock of each direction.
+$(VIEW_WORK)/cases/top_no_multicycle.sdc: $(VIEW_TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_multicycle_path ' $< > $@
+
+$(VIEW_WORK)/cases/top_other_clock.sdc: $(VIEW_TOP_SDC)
+	@mkdir -p $(@D)
+	sed -e '/^set_multicycle_path /{s/ -start / -swap /; s/ -end / -start /; s/ -swap / -end /}' $< > $@
+
+$(VIEW_WORK)/cases/pass: $(VIEW_CHECK_FILES) $(VIEW_WORK)/cases/top_no_multicycle.sdc $(VIEW_WORK)/cases/top_other_clock.sdc \
+		$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_func_slow.lib $(VIEWS_DIR)/$(DESIGN)_func_slow.sdc \
+		$(VIEW_WORK)/ports_func_slow.txt | libs
 	rm -f $@
-	$(call run_views,check) || { cat $@; false; }
-	@cat $@
+	if $(call check_views_case,sdc,$(VIEW_WORK)/cases/axi_domain.rpt,VIEWS_MODE=func VIEWS_CORNER=slow \
+			VIEWS_PORTS=$(VIEW_WORK)/ports_func_slow.txt VIEWS_AXI_CLOCK=core_clk); then \
+		echo "the domain check passed AXI paths against core_clk" >&2; exit 1; fi
+	grep "^FAIL: .* paths from AXI inputs" $(VIEW_WORK)/cases/axi_domain.rpt
+	for name in top_no_multicycle top_other_clock; do \
+		if $(call check_top,slow,$(VIEW_WORK)/cases/$$name.sdc,$(VIEW_WORK)/cases/$$name.rpt); then \
+			echo "the top's check passed $$name.sdc" >&2; exit 1; fi; \
+		grep "^FAIL: both directions get" $(VIEW_WORK)/cases/$$name.rpt; \
+	done
+	touch $@
+
+$(FLOW_OUT)/reports/views.rpt: $(VIEW_REPORTS) $(VIEW_WORK)/cases/pass $(VIEW_FILES)
+	@mkdir -p $(@D)
+	cat $(VIEW_REPORTS) > $@
+	echo "cases: the AXI domain check fails against core_clk, and the top's check fails without the AXI multicycles and with them counted on the other clock" >> $@
+	@grep -h "^FAIL\|^pass\|^[a-z]* mode" $@ | grep -c "^pass" | xargs echo "view checks passed:"

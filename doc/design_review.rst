@@ -239,6 +239,53 @@ reviewed in the same way before the RTL changed.
      - Clock report skew and insertion at every corner, and setup on the
        gate enables in sign-off.
 
+Review of the hand-off views
+----------------------------
+
+A reading of the release 1.0 hand-off raised two findings against the views,
+which release 1.0.1 fixes without a change to the layouts or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-20
+     - serious
+     - With the AXI arcs related to the model's ``clk`` and the bridge on a
+       divided ``axi_clk_out``, a two-cycle setup counted on the capture
+       clock gives outputs 3.75 ns instead of 2.5 ns, and the one-cycle hold
+       then asks for about 1.25 ns of minimum delay, a false failure
+       against the 202.4 ps early clock to output at FF. On inputs a hold
+       counted on ``axi_clk_out`` moves the check to -1.25 ns and misses an
+       early bridge.
+     - The top's AXI constraints count the multicycles in ``clk`` cycles by
+       direction: outputs ``-setup 2 -start`` and ``-hold 1 -start``,
+       inputs ``-setup 2 -end`` and ``-hold 1 -end``.
+     - The views check's top of the block's model, the top's AXI
+       constraints and a stand-in bridge: 2.5 ns of setup and 0 of hold in
+       both directions at every corner, failing without the multicycles
+       and with them on the other clock. The testbench's check of AXI
+       outputs at every core edge, and the views check of the AXI paths'
+       clock.
+   * - DR-21
+     - minor
+     - One hand-off SDC served every corner. The register mean that the link
+       budgets count from is 224.4 ps at SS and 145.8 ps at FF, and the
+       helper's reference pin differs by corner, so one number or pin is
+       optimistic at the other corner by more than the 14.8 ps port hold
+       slack at FF. The file also sourced the sign-off command's helper,
+       which an SoC's timer does not have.
+     - One self-contained hand-off SDC for each mode and corner, naming that
+       corner's reference register, and shift mode's with its models.
+     - The views check reads each hand-off SDC alone on the routed block at
+       its corner, without warnings, times every port and matches the
+       sign-off constraints' slack on each.
+
 Review of the first closed design
 ---------------------------------
 

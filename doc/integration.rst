@@ -61,6 +61,25 @@ port registers, and the AXI budget from the rising edge of ``axi_clk_out``
 at its pin, as for any forwarded clock.
 ``smp_ready`` and every AXI output are driven by flops.
 
+A top that reads the block's timing models also reads
+``altair_map_top_axi.sdc`` from the views, after its own clocks and with
+``altair_map_instance`` set to the block's instance.
+It defines the forwarded clock on the instance's ``axi_clk_out`` pin, whose
+latency is the model's arc from ``clk``, and gives every AXI and ``irq``
+path two ``clk`` cycles of setup and none of hold.
+The multicycles are counted in ``clk`` cycles, on the launching ``clk`` for
+outputs (``-setup 2 -start``, ``-hold 1 -start``) and on the capturing
+``clk`` for inputs (``-setup 2 -end``, ``-hold 1 -end``).
+They hold because the block's AXI outputs change, and its AXI inputs are
+sampled, only on ``clk`` edges that are ``axi_clk`` edges
+(`Altair-MAP hand-off views`, AXI ports at a top).
+The block leaves 0 ps of minimum delay to the bridge, so a bridge register
+at the pins must have its hold time covered by the top's wire or a delay
+cell: with none, the stand-in bridge of the views check misses hold by
+4.4 ps at the fast corner.
+A flat top needs none of this and reads the hand-off constraints of its
+mode and corner.
+
 Test
 ----
 

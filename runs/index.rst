@@ -141,3 +141,13 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 cells
      - `r12 release sign-off of both designs <r12_release_signoff.rst>`_
+   * - r13
+     - aa96540
+     - sign-off of both designs with the views of release 1.0.1, SIGNOFF PASS twice
+     - +90.2 / +40.9 (closed / late change)
+     - 0
+     - +13.9 / +14.1
+     - 0
+     - 0
+     - 5,828 / 5,834 cells
+     - `r13 sign-off with the hand-off views of release 1.0.1 <r13_handoff_views.rst>`_

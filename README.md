@@ -10,23 +10,26 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, closed design and late change.**
-`make signoff` from a clean checkout of commit 32988fb (run r12)
+**Status: signed off, closed design and late change, release 1.0.1.**
+`make signoff` from a clean checkout of commit aa96540 (run r13)
 ended with `SIGNOFF PASS altair_map` and `SIGNOFF PASS altair_map_eco`, and
-the project's own checks passed on both.
+the project's own checks and the hand-off views' checks passed on both.
 The closed design is tagged `closed-1.0` (commit 3687979, run r10), and the
 late change, counters that saturate with sticky overflow flags in `STATUS`
 bits 9:8, is taken on its routed database as an ECO (run r11).
-The release tag `v1.0` stands on the commit that records run r12, which
-changes only documents and run records against 32988fb; tags may not carry
-over, so the commits are written here.
+Release 1.0 (tag `v1.0`, commit 6be97b1, run r12) signed off both designs.
+Release 1.0.1 (tag `v1.0.1`, on the commit that records run r13) changes
+only the hand-off views, their scripts and checks, and the documents: one
+self-contained constraint file for each mode and corner, shift-mode timing
+models, and the top's constraints for the AXI ports.
+Tags may not carry over, so the commits are written here.
 
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted
 parasitics.
 Closed-design figures are from run r10 (commit 3687979) and late-change
-figures from run r11 (commit a0fe159 on r10's layout); run r12
+figures from run r11 (commit a0fe159 on r10's layout); runs r12 and r13
 rebuilt both from a clean checkout and gave the same figures.
 
 | target (specification) | limit | closed design (r10) | late change (r11) |
@@ -83,9 +86,12 @@ project's own checks.
 `make signoff` builds the closed design to GDS and signs it off, then takes
 the late change on that layout (`eco.mk`, patch series in `eco/`) and signs
 it off with `signoff/altair_map_eco.toml`, each with its hand-off views and
-the project's own checks, in about 22 minutes on 8 threads (run r12).
+the project's own checks, in about 25 minutes on 8 threads (run r13).
 The hand-off views land in `build/views` and `build/eco/views`
-(`doc/handoff.rst`).
+(`doc/handoff.rst`): the abstract, the netlist, parasitics and GDS, and for
+each mode (`func`, `shift`) and corner a timing model and a self-contained
+constraint file, with the top's AXI constraints.
+Open items are listed in `tb/pending`, each with its figure and cause.
 
 The tools, their versions and which runs each step are listed in
 `tools/README.rst`.
@@ -100,8 +106,11 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
   stand at its ends because the channel's routing is at 98%.
 - One mutant survives in both designs, argued equivalent in
   `doc/verification.rst`.
-- The Liberty views time the AXI ports against every core clock edge, which
-  is pessimistic by one core period at the top (`doc/handoff.rst`).
+- The timing models relate the AXI ports to every core clock edge, so a top
+  needs the delivered AXI constraints for the bridge's second cycle
+  (`doc/handoff.rst`). With them, a stand-in bridge register at the pins
+  with no wire misses hold by 4.4 ps at FF, by its own hold time, which the
+  block's 0 ps minimum output budget leaves to the top.
 - The sign-off DRC deck samples 41 of the die's 204 windows, as the command
   draws them.
 - The project's four-state reset check, like the simulator, takes a change of

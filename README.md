@@ -18,7 +18,7 @@ The closed design is tagged `closed-1.0` (commit 3687979, run r10), and the
 late change, counters that saturate with sticky overflow flags in `STATUS`
 bits 9:8, is taken on its routed database as an ECO (run r11).
 Release 1.0 (tag `v1.0`, commit 6be97b1, run r12) signed off both designs.
-Release 1.0.1 (tag `v1.0.1`, on the commit that records run r13) changes
+Release 1.0.1 (tag `v1.0.1`, commit da1684f, which records run r13) changes
 only the hand-off views, their scripts and checks, and the documents: one
 self-contained constraint file for each mode and corner, shift-mode timing
 models, and the top's constraints for the AXI ports.

@@ -14,7 +14,7 @@ foreach lib $env(SYNTH_MACRO_LIBS) {
 # cells kept out
 # DFFHQx4 has no scan twin, so every flop must map to a DFFHQN that the
 # floorplan swaps for an SDFH.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*} $env(SYNTH_DONT_USE)]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # design
@@ -36,7 +36,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+set sdc_dirs [list -read_dir /opt/signoff]
+foreach dir $env(SYNTH_SDC_DIRS) {
+    lappend sdc_dirs -read_dir [file normalize $dir]
+}
+read_sdc {*}$sdc_dirs $env(SYNTH_SDC)
 
 # The clock gates are instantiated, and the divider's gate must stay where
 # the generated clock is defined.

@@ -5,12 +5,19 @@ THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
+# cell libraries, cells barred beside the script's own list, and folders
+# beyond its own from which the constraint file may source others
+SYNTH_CELL_LIBS = $(SLOW_LIBS)
+SYNTH_DONT_USE =
+SYNTH_SDC_DIRS =
+
 # $(call synthesize,OUT,SM_WIDTH,KEEP_HIERARCHY) writes OUT/netlist.v and reports
 define synthesize
 @mkdir -p $(1)
 @echo "synthesis of $(DESIGN) at SM_WIDTH $(2) into $(1)"
 @SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN) SYNTH_WIDTH=$(2) SYNTH_HIERARCHY=$(3) THREADS=$(THREADS) \
-	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
 	|| { tail -n 40 $(1)/synth.log; false; }
 @grep -h "PROOF-001\|FLOW-040" $(1)/synth.log

@@ -10,8 +10,10 @@
 #   make bench       sign-off lock, design and testbench checks
 #   make early       sign-off constraint and tap checks on the placed layout
 #   make ci          all that CI runs
-#   make signoff     the whole sign-off of the closed design and of the late change, outside CI
+#   make signoff     the whole sign-off of the closed design, the late change and the 1 GHz grade,
+#                    outside CI
 #   make eco         the late change taken on the closed layout (eco.mk)
+#   make grade-place the 1 GHz grade through placement (grade.mk)
 #
 # The tools and their options are named in tools/tools.mk.
 
@@ -108,6 +110,10 @@ $(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_CONSTRAINTS)
 
+# A sub-make that lays out the 1 GHz grade takes the grade's synthesis folder
+# as its own, so it must never synthesize there.
+ifndef GRADE_SUBMAKE
+
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(SLOW_LIBS) $(MACRO_LIBS)
 	$(call digest,design.json $(RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SLOW_LIBS) $(MACRO_LIBS),SM_WIDTH=$(SM_WIDTH))
 
@@ -120,10 +126,12 @@ $(SYNTH_DIR)/done: $(SYNTH_DIR)/inputs.sha256
 # layout is not redone.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
 
+endif
+
 # hand-off constraints, the layout's set with its sourced files inlined
-$(SYNTH_CONSTRAINTS): $(CONSTRAINTS)
+$(SYNTH_CONSTRAINTS): $(CONSTRAINTS) scripts/inline_sdc.py
 	@mkdir -p $(@D)
-	$(call inline_sdc,$(FLOW_SDC)) > $@
+	python3 scripts/inline_sdc.py $(FLOW_SDC) > $@
 
 # cell counts at each state-metric width, flat and by module
 SIZE_WIDTHS = 8 9 10
@@ -208,7 +216,7 @@ SIGNOFF_RECORD ?=
 # Own checks join here: OWN_CHECKS above for the layout's, and flow/checks.mk
 # adds its verification checks to this target's prerequisites.
 # The late change's sign-off follows in eco.mk, on the layout that this one
-# signs off.
+# signs off, and the 1 GHz grade's in grade.mk.
 signoff: signoff-closed
 
 signoff-closed: ci sizes equiv-synth finish views $(FINAL_FILES) $(OWN_CHECKS)
@@ -218,6 +226,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/sizes $(BUILD)/equiv $(SIGNOFF_DIR) $(LIB_DIR) $(PNR_DIR) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco
 
 include eco.mk
+include grade.mk
 
 FORCE:
 

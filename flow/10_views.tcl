@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set view $::env(VIEW)
 set design $::env(VIEWS_DESIGN)
+set views_name $::env(VIEWS_NAME)
 set views_dir $::env(VIEWS_DIR)
 set corner_libs {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS}
 file mkdir $views_dir
@@ -16,7 +17,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # around the block and reaches it only at its pins.
 if {$view eq "abstract"} {
   read_db $results_dir/final.odb
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$views_name.lef
   exit
 }
 
@@ -66,8 +67,8 @@ if {$view eq "sdc"} {
     flow_error "the $mode constraints keep a line that the top can't read alone: $line"
   }
 
-  set output [open $views_dir/${design}_${mode}_$corner.sdc w]
-  puts $output "# $mode constraints of $design at the $corner corner, written by flow/10_views.tcl from constraints/$mode.sdc"
+  set output [open $views_dir/${views_name}_${mode}_$corner.sdc w]
+  puts $output "# $mode constraints of $views_name at the $corner corner, written by flow/10_views.tcl from $::env(VIEWS_SDC_SOURCE)"
   puts -nonewline $output $text
   close $output
   puts "$mode $corner references: [join $references {; }]"
@@ -85,7 +86,8 @@ if {$view eq "model"} {
   read_quietly $::env(VIEWS_SDC)
   puts [format "%s %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner \
     [worst_slack -max] [worst_slack -min]]
-  write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views_dir/${design}_${mode}_$corner.lib
+  write_timing_model -library_name ${views_name}_${mode}_$corner -cell_name $design \
+    $views_dir/${views_name}_${mode}_$corner.lib
   exit
 }
 

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_scan_stitch
-source [file join [file dirname [info script]] spares.tcl]
+if {$spare_cells} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 
 set block [ord::get_db_block]
 set failures {}

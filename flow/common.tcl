@@ -1,6 +1,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# a grade's own settings, over those above
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 set results_dir $::env(PNR_DIR)
 set reports_dir $results_dir/reports
 file mkdir $results_dir $reports_dir

@@ -108,6 +108,8 @@ $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def scripts/layout_picture.tcl
 		> $(FLOW_LOGS)/$*.picture.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/$*.picture.log; false; }
 
 # floorplan and scan targets, held against the grid database and the placed one
+FLOORPLAN_SETTINGS = flow/settings.tcl
+
 # $(call check_floorplan,STAGE,DATABASE,SETTINGS,LOG)
 define check_floorplan
 CHECK_STAGE=$(1) CHECK_DATABASE=$(2) CHECK_SETTINGS=$(3) $(PNR) scripts/check_floorplan.tcl > $(4) 2>&1
@@ -115,9 +117,9 @@ endef
 
 floorplan-check: $(FLOW_OUT)/2_power_grid.odb $(FLOW_OUT)/5_place.odb
 	@mkdir -p $(FLOW_LOGS)
-	$(call check_floorplan,floorplan,$(FLOW_OUT)/2_power_grid.odb,flow/settings.tcl,$(FLOW_LOGS)/check_floorplan.log) \
+	$(call check_floorplan,floorplan,$(FLOW_OUT)/2_power_grid.odb,$(FLOORPLAN_SETTINGS),$(FLOW_LOGS)/check_floorplan.log) \
 		|| { grep -v "^pass" $(FLOW_LOGS)/check_floorplan.log; false; }
-	$(call check_floorplan,place,$(FLOW_OUT)/5_place.odb,flow/settings.tcl,$(FLOW_LOGS)/check_place.log) \
+	$(call check_floorplan,place,$(FLOW_OUT)/5_place.odb,$(FLOORPLAN_SETTINGS),$(FLOW_LOGS)/check_place.log) \
 		|| { grep -v "^pass" $(FLOW_LOGS)/check_place.log; false; }
 	@tail -n 1 $(FLOW_LOGS)/check_place.log
 	@$(MAKE) --no-print-directory floorplan-check-cases
@@ -131,7 +133,7 @@ floorplan-check-cases: $(FLOW_OUT)/2_power_grid.odb $(FLOW_OUT)/5_place.odb
 	grep "^FAIL" $(FLOW_OUT)/cases/settings_off_target.log
 	CASE_DATABASE=$(FLOW_OUT)/5_place.odb CASE_OUT=$(FLOW_OUT)/cases/port_moved.odb \
 		$(PNR) tests/cases/floorplan_port_moved.tcl > $(FLOW_OUT)/cases/port_moved_make.log 2>&1
-	if $(call check_floorplan,place,$(FLOW_OUT)/cases/port_moved.odb,flow/settings.tcl,$(FLOW_OUT)/cases/port_moved.log); then \
+	if $(call check_floorplan,place,$(FLOW_OUT)/cases/port_moved.odb,$(FLOORPLAN_SETTINGS),$(FLOW_OUT)/cases/port_moved.log); then \
 		echo "the check passed a port on the wrong edge" >&2; false; fi
 	grep "^FAIL" $(FLOW_OUT)/cases/port_moved.log
 
@@ -139,16 +141,19 @@ floorplan-check-cases: $(FLOW_OUT)/2_power_grid.odb $(FLOW_OUT)/5_place.odb
 # corner, netlist, parasitics, GDS and the top's constraints for the AXI
 # ports, then the views read back as the top reads them
 VIEWS_DIR = $(BUILD)/views
+# Files and libraries take VIEWS_NAME, and the cell keeps the design's name,
+# so that a grade can stand in for the design.
+VIEWS_NAME = $(DESIGN)
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-VIEW_MODELS = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).lib)
-VIEW_MODELS_func = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib)
-VIEW_MODELS_shift = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
-VIEW_SDCS = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
-VIEW_TOP_SDC = $(VIEWS_DIR)/$(DESIGN)_top_axi.sdc
-VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(DESIGN).v \
-	$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds
+VIEW_MODELS = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(case).lib)
+VIEW_MODELS_func = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_func_$(corner).lib)
+VIEW_MODELS_shift = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_shift_$(corner).lib)
+VIEW_SDCS = $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(case).sdc)
+VIEW_TOP_SDC = $(VIEWS_DIR)/$(VIEWS_NAME)_top_axi.sdc
+VIEW_FILES = $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(VIEWS_NAME).v \
+	$(VIEWS_DIR)/$(VIEWS_NAME).spef $(VIEWS_DIR)/$(VIEWS_NAME).gds
 VIEW_WORK = $(FLOW_OUT)/views
 
 .PHONY: views
@@ -158,19 +163,16 @@ views: $(FLOW_OUT)/reports/views.rpt
 # $(call run_views,VIEW,LOG,ENVIRONMENT) runs flow/10_views.tcl for one view
 define run_views
 @mkdir -p $(FLOW_LOGS) $(VIEWS_DIR)
-$(3) VIEW=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/10_views.tcl \
+$(3) VIEW=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/10_views.tcl \
 	> $(FLOW_LOGS)/10_views_$(2).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/10_views_$(2).log; false; }
 endef
 
 # each mode's constraints with the files they source inlined
-inline_sdc = awk '/^set here / { next } \
-	/^source \[file join \$$here / { name = $$5; sub(/\]$$/, "", name); \
-	    while ((getline line < ("constraints/" name)) > 0) print line; next } \
-	{ print }' $(1)
+VIEW_SDC_DIR = constraints
 
-$(VIEW_WORK)/%.sdc: constraints/%.sdc $(FLOW_CONSTRAINTS)
+$(VIEW_WORK)/%.sdc: $(VIEW_SDC_DIR)/%.sdc $(FLOW_CONSTRAINTS) scripts/inline_sdc.py
 	@mkdir -p $(@D)
-	$(call inline_sdc,$<) > $@
+	python3 scripts/inline_sdc.py $< > $@
 
 # mode and corner of a view case such as func_slow
 case_mode = $(word 1,$(subst _, ,$(1)))
@@ -178,16 +180,17 @@ case_corner = $(word 2,$(subst _, ,$(1)))
 
 .SECONDEXPANSION:
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc flow/10_views.tcl $(FLOW_SHARED) \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc flow/10_views.tcl $(FLOW_SHARED) \
 		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
-	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$<)
+	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$< \
+		VIEWS_SDC_SOURCE=$(VIEW_SDC_DIR)/$(call case_mode,$*).sdc)
 	@grep -h "references:" $(FLOW_LOGS)/10_views_sdc_$*.log
 
 # The model takes no driving cell, which it would count into every arc.
-$(VIEW_WORK)/model_%.sdc: $(VIEWS_DIR)/$(DESIGN)_%.sdc
+$(VIEW_WORK)/model_%.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_WORK)/model_%.sdc flow/10_views.tcl $(FLOW_SHARED) \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEW_WORK)/model_%.sdc flow/10_views.tcl $(FLOW_SHARED) \
 		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
 	$(call run_views,model,model_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$<)
 	@grep -h "worst setup slack" $(FLOW_LOGS)/10_views_model_$*.log
@@ -196,18 +199,18 @@ $(VIEW_TOP_SDC): constraints/top/axi.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: flow/10_views.tcl $(FLOW_SHARED) $(FLOW_OUT)/final.odb
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: flow/10_views.tcl $(FLOW_SHARED) $(FLOW_OUT)/final.odb
 	$(call run_views,abstract,abstract)
 
-$(VIEWS_DIR)/$(DESIGN).v: $(FLOW_OUT)/final.v
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(FLOW_OUT)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(FLOW_OUT)/final.spef
+$(VIEWS_DIR)/$(VIEWS_NAME).spef: $(FLOW_OUT)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_OUT)/final.gds
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FLOW_OUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -222,7 +225,7 @@ VIEW_CHECK_FILES = scripts/check_views.tcl $(FLOW_SHARED)
 # $(call check_views,CHECK,REPORT,ENVIRONMENT)
 define check_views
 @mkdir -p $(dir $(2))
-$(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(2) \
+$(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(2) \
 	$(PNR) scripts/check_views.tcl > $(2).log 2>&1
 endef
 
@@ -232,24 +235,24 @@ $(VIEW_WORK)/ports_%.txt: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc $(VIEW_CHECK_
 	$(call check_views,ports,$(VIEW_WORK)/ports_$*.rpt,VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$< VIEWS_PORTS=$@) \
 		|| { tail -n 20 $(VIEW_WORK)/ports_$*.rpt.log; false; }
 
-$(VIEW_WORK)/check_block_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+$(VIEW_WORK)/check_block_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v \
 		$$(VIEW_MODELS_$$*)
 	$(call check_views,block,$@,VIEWS_MODE=$* VIEWS_PERIOD=$(VIEW_PERIOD_$*)) || { cat $@; false; }
 
-$(VIEW_WORK)/check_sdc_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEW_WORK)/ports_%.txt \
+$(VIEW_WORK)/check_sdc_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc $(VIEW_WORK)/ports_%.txt \
 		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
 	$(call check_views,sdc,$@,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
 		VIEWS_PORTS=$(VIEW_WORK)/ports_$*.txt VIEWS_AXI_CLOCK=axi_clk) || { cat $@; false; }
 
 # the same on one line, for a shell condition
-check_views_case = $(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(2) \
+check_views_case = $(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(2) \
 	$(PNR) scripts/check_views.tcl > $(2).log 2>&1
 
 # $(call check_top,CORNER,TOP_SDC,REPORT)
-check_top = VIEWS_CHECK=top VIEWS_DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(3) VIEWS_CORNER=$(1) \
-	VIEWS_PERIOD=$(VIEW_PERIOD_func) VIEWS_TOP_SDC=$(2) $(PNR) scripts/check_views.tcl > $(3).log 2>&1
+check_top = VIEWS_CHECK=top VIEWS_DESIGN=$(DESIGN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(3) \
+	VIEWS_CORNER=$(1) VIEWS_PERIOD=$(VIEW_PERIOD_func) VIEWS_TOP_SDC=$(2) $(PNR) scripts/check_views.tcl > $(3).log 2>&1
 
-$(VIEW_WORK)/check_top_%.rpt: $(VIEW_CHECK_FILES) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_func_%.lib | libs
+$(VIEW_WORK)/check_top_%.rpt: $(VIEW_CHECK_FILES) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME)_func_%.lib | libs
 	@mkdir -p $(@D)
 	$(call check_top,$*,$(VIEW_TOP_SDC),$@) || { cat $@; false; }
 
@@ -265,7 +268,7 @@ $(VIEW_WORK)/cases/top_other_clock.sdc: $(VIEW_TOP_SDC)
 	sed -e '/^set_multicycle_path /{s/ -start / -swap /; s/ -end / -start /; s/ -swap / -end /}' $< > $@
 
 $(VIEW_WORK)/cases/pass: $(VIEW_CHECK_FILES) $(VIEW_WORK)/cases/top_no_multicycle.sdc $(VIEW_WORK)/cases/top_other_clock.sdc \
-		$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_func_slow.lib $(VIEWS_DIR)/$(DESIGN)_func_slow.sdc \
+		$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME)_func_slow.lib $(VIEWS_DIR)/$(VIEWS_NAME)_func_slow.sdc \
 		$(VIEW_WORK)/ports_func_slow.txt | libs
 	rm -f $@
 	if $(call check_views_case,sdc,$(VIEW_WORK)/cases/axi_domain.rpt,VIEWS_MODE=func VIEWS_CORNER=slow \

@@ -70,6 +70,7 @@ set route_adjustment 0.25
 # placement
 set place_density 0.62
 set timing_driven 1
+set spare_cells 1
 
 # scan
 set scan_chains 8

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set check $::env(VIEWS_CHECK)
 set design $::env(VIEWS_DESIGN)
 set views_dir $::env(VIEWS_DIR)
+set views_name $::env(VIEWS_NAME)
 set corner_libs {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS}
 set report [open $::env(VIEWS_REPORT) w]
 set failures 0
@@ -55,10 +56,10 @@ if {$check eq "block"} {
   set period $::env(VIEWS_PERIOD)
   read_kit
   # abstract read back
-  read_lef $views_dir/$design.lef
+  read_lef $views_dir/$views_name.lef
   set master [[ord::get_db] findMaster $design]
   if {$master eq "NULL"} {
-    check 0 "$views_dir/$design.lef has a macro $design"
+    check 0 "$views_dir/$views_name.lef has a macro $design"
     finish
   }
   set tech [ord::get_db_tech]
@@ -147,7 +148,7 @@ if {$check eq "block"} {
     "obstructions cover the outline on every routing layer[expr {[llength $open_layers] ? ", not on $open_layers" : ""}]"
 
   # netlist ports
-  set text [read_file $views_dir/$design.v]
+  set text [read_file $views_dir/$views_name.v]
   set modules [regexp -all -line {^module } $text]
   set declared {}
   foreach {- direction high low name} [regexp -all -line -inline {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);} $text] {
@@ -173,13 +174,13 @@ if {$check eq "block"} {
   set corners [dict keys $corner_libs]
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $views_dir/${design}_${mode}_$corner.lib
+    read_liberty -corner $corner $views_dir/${views_name}_${mode}_$corner.lib
   }
 
   foreach corner $corners {
-    set cell [lindex [get_lib_cells ${design}_${mode}_$corner/$design] 0]
+    set cell [lindex [get_lib_cells ${views_name}_${mode}_$corner/$design] 0]
     if {$cell eq ""} {
-      check 0 "${design}_${mode}_$corner.lib has a cell $design"
+      check 0 "${views_name}_${mode}_$corner.lib has a cell $design"
       continue
     }
     set ports {}
@@ -330,7 +331,7 @@ if {$check eq "block"} {
 
   set minimum_period {}
   foreach corner $corners {
-    set text [read_file $views_dir/${design}_${mode}_$corner.lib]
+    set text [read_file $views_dir/${views_name}_${mode}_$corner.lib]
     if {[regexp {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
       dict set minimum_period $corner $value
     } else {
@@ -422,7 +423,7 @@ if {$check eq "ports"} {
 if {$check eq "sdc"} {
   set mode $::env(VIEWS_MODE)
   set corner $::env(VIEWS_CORNER)
-  set sdc $views_dir/${design}_${mode}_$corner.sdc
+  set sdc $views_dir/${views_name}_${mode}_$corner.sdc
   say "$mode mode, $corner corner, [file tail $sdc] alone on the routed block"
   read_block $corner
   tee -variable messages [list read_sdc $sdc]
@@ -514,15 +515,15 @@ if {$check eq "top"} {
   say "func mode, $corner corner, [file tail $top_sdc] on the block's model with a stand-in bridge"
   set bridge_master DFFHQNx1_ASAP7_75t_R
   read_kit
-  read_lef $views_dir/$design.lef
+  read_lef $views_dir/$views_name.lef
   foreach lib [lsearch -all -inline [concat $::env([dict get $::corner_libs $corner])] *SEQ_RVT*] {
     read_liberty $lib
   }
-  read_liberty $views_dir/${design}_func_$corner.lib
+  read_liberty $views_dir/${views_name}_func_$corner.lib
 
   # the model lists bus ports bit by bit
   set ports [dict create]
-  set cell [lindex [get_lib_cells ${design}_func_$corner/$design] 0]
+  set cell [lindex [get_lib_cells ${views_name}_func_$corner/$design] 0]
   set iterator [$cell liberty_port_iterator]
   while {[$iterator has_next]} {
     set port [$iterator next]

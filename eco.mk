@@ -50,18 +50,25 @@ $(ECO_DESIGN): eco/series $(ECO_SERIES)
 # the patched bench, each run of the design file
 ECO_BENCH_MODELS = $(wildcard $(ECO_BASE)/models/*.v) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# $(call bench_runs,DESIGN_FILE) runs every bench run of a design file into
+# the target's folder and fails unless each ends in BENCH PASS
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(2))
+
+define bench_runs
+@mkdir -p $(@D)
+rm -f $@
+printf '%s\n' $(abspath $(ECO_BENCH_MODELS)) $(abspath $(call design_list,d["files"] + d["bench"]["files"],$(1))) > $(@D)/files.f
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) > $(@D)/runs.txt
+failed=0; while read -r run; do \
+	name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); \
+	$(SIM_FILES) $(@D)/files.f --top $(call design_list,[d["bench"]["top"]],$(1)) $$run > $(@D)/$$name.log 2>&1 || true; \
+	if grep -q '^BENCH PASS' $(@D)/$$name.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
+done < $(@D)/runs.txt; test $$failed = 0
+touch $@
+endef
+
 $(ECO_DIR)/bench/pass: $(ECO_DESIGN)
-	@mkdir -p $(@D)
-	rm -f $@
-	printf '%s\n' $(abspath $(ECO_BENCH_MODELS)) $(abspath $(call eco_list,d["files"] + d["bench"]["files"])) > $(@D)/files.f
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) \
-		> $(@D)/runs.txt
-	failed=0; while read -r run; do \
-		name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); \
-		$(SIM_FILES) $(@D)/files.f --top $(call eco_list,[d["bench"]["top"]]) $$run > $(@D)/$$name.log 2>&1 || true; \
-		if grep -q '^BENCH PASS' $(@D)/$$name.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
-	done < $(@D)/runs.txt; test $$failed = 0
-	touch $@
+	$(call bench_runs,$(ECO_DESIGN))
 
 eco-bench: $(ECO_DIR)/bench/pass
 

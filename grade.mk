@@ -149,17 +149,7 @@ grade_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 
 # the bench, each run of the design file
 $(GRADE_DIR)/bench/pass: $(GRADE_DESIGN) $(ECO_BENCH_MODELS)
-	@mkdir -p $(@D)
-	rm -f $@
-	printf '%s\n' $(abspath $(ECO_BENCH_MODELS)) $(abspath $(call grade_list,d["files"] + d["bench"]["files"])) > $(@D)/files.f
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(GRADE_DESIGN) \
-		> $(@D)/runs.txt
-	failed=0; while read -r run; do \
-		name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); \
-		$(SIM_FILES) $(@D)/files.f --top $(call grade_list,[d["bench"]["top"]]) $$run > $(@D)/$$name.log 2>&1 || true; \
-		if grep -q '^BENCH PASS' $(@D)/$$name.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
-	done < $(@D)/runs.txt; test $$failed = 0
-	touch $@
+	$(call bench_runs,$(GRADE_DESIGN))
 
 grade-bench: $(GRADE_DIR)/bench/pass
 

@@ -8,19 +8,7 @@ set corner_libs {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS}
 set report [open $::env(VIEWS_REPORT) w]
 set failures 0
 
-proc say {line} {
-  puts $line
-  puts $::report $line
-}
-
-proc check {passed message} {
-  if {$passed} {
-    say "pass: $message"
-  } else {
-    say "FAIL: $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 proc finish {} {
   if {$::failures > 0} {

@@ -15,19 +15,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set failures 0
 set report [open $::env(CLOCK_REPORT) w]
 
-proc say {line} {
-  puts $line
-  puts $::report $line
-}
-
-proc check {passed message} {
-  if {$passed} {
-    say "pass: $message"
-  } else {
-    say "FAIL: $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 set corner $::env(CLOCK_CORNER)
 set corner_libs {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS}

@@ -9,19 +9,7 @@ set test_inputs [get_ports {test_mode scan_en}]
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
 
-proc say {text} {
-  puts $::report $text
-  puts $text
-}
-
-proc check {condition text} {
-  if {$condition} {
-    say "pass: $text"
-  } else {
-    say "FAIL: $text"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 proc clock_names {clocks} {
   lsort [lmap clock $clocks {get_name $clock}]

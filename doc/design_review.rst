@@ -286,6 +286,48 @@ which release 1.0.1 fixes without a change to the layouts or the RTL.
        its corner, without warnings, times every port and matches the
        sign-off constraints' slack on each.
 
+Review of the 1 GHz grade's plan
+--------------------------------
+
+The plan of the 1 GHz grade was reviewed before its layout, and two findings
+changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-19
+     - serious
+     - The grade was budgeted from the closed design's ACS loop, but it
+       carries the late change, whose worst path (r11) is the histogram's
+       saturating increment at +40.9 ps. At 1.0 ns in RVT that path is at
+       -209 ps, and 960 endpoints fall short (ACS arrays, LLR trees,
+       histogram words, overflow flags, a gate enable), while the plan
+       allowed an RTL change to the ACS alone.
+     - The grade is budgeted from its own first synthesis and placement of
+       the patched RTL, each group of failing endpoints gets its own budget
+       and lever, and a reviewed RTL change of the ACS, LLR and histogram
+       pipelines is the last resort.
+     - The grade's first placement (run g01) with its endpoints by group,
+       and sign-off setup at SS on the routed grade.
+   * - DR-22
+     - minor
+     - In the flow's merged constraint set ``test_mode`` also reaches data
+       pins (``test_mode`` to ``u_axi_regs.axi_rdata[3]/D``), which goes
+       from +144.6 ps at 1.25 ns to about -105 ps at 1.0 ns after the tree,
+       and repair would spend cells on a path that is constant in ``func``.
+     - In the grade's flow set every path from ``test_mode`` and
+       ``scan_en`` is timed against the shift clock alone, with the reason
+       written.
+     - The grade's test-input check on its placed layout, with no
+       ``test_mode`` or ``scan_en`` path among the functional clocks'
+       worst, and its failing case on the 800 MHz flow set.
+
 Review of the first closed design
 ---------------------------------
 

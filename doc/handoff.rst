@@ -290,6 +290,27 @@ Arcs through the memories rest on their typical-only views with a 10% derate,
 so those arcs, and the minimum period where it ends at a memory pin, are
 estimates.
 
+1 GHz grade
+-----------
+
+``make grade-views`` writes the views of the 1 GHz grade into
+``build/1ghz/views`` from its routed layout, with the grade's constraints in
+``constraints/1ghz``, and its checks take a core period of 1,000 ps, so the
+top's AXI check expects 2,000 ps of setup.
+The grade replaces the 800 MHz block in the same place, so its abstract,
+models and netlist keep the cell and module name ``altair_map``.
+Its files and libraries are named after the grade, for example
+``altair_map_1ghz_func_slow.lib`` with the library
+``altair_map_1ghz_func_slow``, so that both sets can be read in one session.
+The top's AXI constraints are the same file for both.
+
+The grade's abstract must also equal the 800 MHz design's
+(``build/views/altair_map.lef``) in macro name, class and outline, and in the
+direction, use, layer and shapes of every pin.
+``scripts/compare_abstract.py`` writes
+``build/1ghz/pnr/views/check_abstract.rpt``, and it must fail on a copy of
+the grade's abstract with ``irq`` moved 0.864 um along the north edge.
+
 What is not checked
 -------------------
 

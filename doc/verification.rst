@@ -220,6 +220,17 @@ The times were taken with four threads, on the placed netlist of 36,300 instance
 and on a netlist with a clock tree, hold buffers and fill (310,000
 instances, most of them fill).
 
+The 1 GHz grade runs the same checks with ``make grade-checks`` on its placed
+and routed netlists and layouts in ``build/1ghz/pnr``, with its own synthesis
+netlist for the starting utilization, and writes them into
+``build/1ghz/checks``.
+The target also runs the floorplan check on the grade's layout, with the
+grade's settings read after the design's.
+The cases are not repeated for the grade, since they test the scripts.
+``make grade-bench`` runs the testbench on the patched RTL from
+``build/1ghz/design.json``, in which every run ends in ``+period_ns=1.0``,
+because the testbench takes the core period from that argument.
+
 ==========================================  ==============================================  =======================================
 case                                        faulty input                                    expected failure
 ==========================================  ==============================================  =======================================

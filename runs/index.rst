@@ -151,3 +151,53 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 cells
      - `r13 sign-off with the hand-off views of release 1.0.1 <r13_handoff_views.rst>`_
+   * - g01
+     - 6be97b1 with the grade setup of 7d29cc6
+     - 1 GHz grade, placement
+     - +101.4 / +268.6
+     - 0
+     - -7.1 (FF, before repair)
+     - 11 edges of one track (probe)
+     - 
+     - 9,004 cells and taps
+     - `g01 first placement of the 1 GHz grade <g01_grade_placement.rst>`_
+   * - g02
+     - 7d29cc6, then uncommitted, at 6 threads
+     - 1 GHz grade, routed, whole sign-off, SIGNOFF FAIL on the record alone
+     - +101.6 / in the func worst slack
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 6,106 um2
+     - `g02 first routed 1 GHz grade <g02_grade_first_signoff.rst>`_
+   * - r14
+     - 7d29cc6
+     - sign-off of the closed design, the late change and the 1 GHz grade, SIGNOFF PASS three times
+     - +90.2 / +40.9 / +101.6 (closed / late change / grade)
+     - 0
+     - +13.9 / +14.1 / +14.4
+     - 0
+     - 0
+     - 5,828 / 5,834 / 6,106 um2
+     - `r14 sign-off of three designs <r14_three_designs.rst>`_
+   * - g03
+     - 7d29cc6 with RVT scan flops in the grade
+     - 1 GHz grade, routed, sign-off slack, power and clocks only; not kept
+     - +68.3
+     - 0
+     - +10.7
+     - 0
+     - not run
+     - 5,860 um2
+     - `g03 RVT scan flops in the 1 GHz grade <g03_grade_rvt_flops.rst>`_
+   * - r15
+     - a1c4cdb
+     - release 1.1 sign-off of the closed design, the late change and the 1 GHz grade, SIGNOFF PASS three times
+     - +90.2 / +40.9 / +101.6 (closed / late change / grade)
+     - 0
+     - +13.9 / +14.1 / +14.4
+     - 0
+     - 0
+     - 5,828 / 5,834 / 6,106 um2
+     - `r15 release 1.1 sign-off <r15_release_1_1.rst>`_

@@ -10,47 +10,57 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, closed design and late change, release 1.0.1.**
-`make signoff` from a clean checkout of commit aa96540 (run r13)
-ended with `SIGNOFF PASS altair_map` and `SIGNOFF PASS altair_map_eco`, and
-the project's own checks and the hand-off views' checks passed on both.
-The closed design is tagged `closed-1.0` (commit 3687979, run r10), and the
-late change, counters that saturate with sticky overflow flags in `STATUS`
-bits 9:8, is taken on its routed database as an ECO (run r11).
-Release 1.0 (tag `v1.0`, commit 6be97b1, run r12) signed off both designs.
-Release 1.0.1 (tag `v1.0.1`, commit da1684f, which records run r13) changes
-only the hand-off views, their scripts and checks, and the documents: one
-self-contained constraint file for each mode and corner, shift-mode timing
-models, and the top's constraints for the AXI ports.
+**Status: signed off, closed design, late change and 1 GHz grade, release 1.1.**
+`make signoff` from a clean checkout of commit a1c4cdb (run r15)
+ended with `SIGNOFF PASS altair_map`, `SIGNOFF PASS altair_map_eco` and
+`SIGNOFF PASS altair_map_1ghz`, and the project's own checks and the hand-off
+views' checks passed on all three.
+
+- The closed design is tagged `closed-1.0` (commit 3687979, run r10).
+- The late change, counters that saturate with sticky overflow flags in
+  `STATUS` bits 9:8, is taken on its routed database as an ECO (run r11).
+- Release 1.0 (tag `v1.0`, commit 6be97b1, run r12) signed off both.
+- Release 1.0.1 (tag `v1.0.1`, commit da1684f, run r13) changed only the
+  hand-off views: one self-contained constraint file for each mode and
+  corner, shift-mode timing models, and the top's constraints for the AXI
+  ports.
+- Release 1.1 (tag `v1.1`, on the commit that records run r15) adds the 1 GHz grade
+  `altair_map_1ghz`, the late change closed at a 1.0 ns core clock on the
+  same outline, pins and macros, as a drop-in part (`doc/grade_1ghz.rst`).
+  The 800 MHz designs rebuild unchanged.
+
 Tags may not carry over, so the commits are written here.
 
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted
 parasitics.
-Closed-design figures are from run r10 (commit 3687979) and late-change
-figures from run r11 (commit a0fe159 on r10's layout); runs r12 and r13
-rebuilt both from a clean checkout and gave the same figures.
+Closed-design figures are from run r10 (commit 3687979), late-change
+figures from run r11 (commit a0fe159 on r10's layout), and the grade's from
+run r14 (commit 7d29cc6).
+Runs r12 to r15 rebuilt the designs from clean checkouts and gave the same
+figures.
 
-| target (specification) | limit | closed design (r10) | late change (r11) |
-|---|---|---|---|
-| core clock, setup | 1.25 ns, slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) |
-| AXI clock (core divided by 2), setup | 2.5 ns, slack >= 0 | in the func worst slack | in the func worst slack |
-| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) |
-| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) |
-| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met |
-| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) |
-| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) |
-| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps |
-| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 |
-| cells | about 50,000 planned, corrected to about 34,000 | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed |
-| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 |
-| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged |
-| SLVT share | <= 35% of cells | 1.1% | 1.1% |
-| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged |
-| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 |
-| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added |
+| target (specification) | limit | closed design (r10) | late change (r11) | 1 GHz grade (r14) |
+|---|---|---|---|---|
+| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +101.6 ps (func, SS) |
+| AXI clock (core divided by 2), setup | 2.5 ns (grade 2.0 ns), slack >= 0 | in the func worst slack | in the func worst slack | in the func worst slack |
+| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.8 ps func, +14.4 ps shift (FF) |
+| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,699 ps setup (SS) |
+| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met | met |
+| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 255.7 ps, 241.5 ps (SS) |
+| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 34.8 ps, 6.8 ps (SS) |
+| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | -2.6 / -2.3 / -2.9 ps |
+| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 | 48 at 1.0 ns (750 M pairs/s) |
+| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,691 after synthesis, 41,931 placed |
+| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.7% of 6,955 |
+| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged | unchanged, 47.8%, abstract equal pin for pin |
+| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | LVT logic, SLVT 1.0% |
+| workload power at TT | | 81.6 mW | 81.6 mW | 98.4 mW |
+| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.50% VDD, 1.65% VSS |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged | M2 to M7 routed, M1 pin access |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added | |
 
 Insertion delay, skew and the forwarded clock are from the project's clock
 report; the gated share, SLVT share and utilization from its cell count.
@@ -60,6 +70,13 @@ the plan's figure.
 The macros have typical-only timing views, so paths through them, power and
 drop are estimates.
 Runs and their records are in `runs/`.
+
+The grade met 1.0 ns with LVT as the logic's default threshold alone (run
+g01 placed every endpoint group above +100 ps), so no RTL change and none of
+the later levers were needed.
+It carries 5,840 hold buffers, four times the 800 MHz design's, because its
+LVT flops leave more paths short of hold at FF; RVT scan flops (run g03)
+would halve them for 33 ps of setup margin and were not kept.
 
 ## What changed since the first sign-off
 
@@ -73,6 +90,13 @@ Runs and their records are in `runs/`.
   and takes about 25 ps of the AXI insertion delay instead of 55.5 ps.
 - Spare cells, sized from a trial synthesis of the late change, stand in both
   histogram channels and beside the register slave's read multiplexer.
+- Release 1.0.1: a self-contained hand-off constraint file for each mode and
+  corner that names the corner's reference register (DR-21), shift-mode
+  models, and the top's AXI constraints, with multicycles counted in `clk`
+  cycles by direction and checked on a stand-in bridge (DR-20).
+- Release 1.1: the 1 GHz grade, budgeted from its own first placement
+  (DR-19), with the test inputs timed at the shift clock in its layout's
+  constraints (DR-22).
 
 `doc/design_review.rst` lists each finding with what covers it.
 
@@ -82,15 +106,19 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis, the layout through placement, equivalence of the placed
 netlist with the RTL, the early sign-off run, the floorplan check and the
-project's own checks.
-`make signoff` builds the closed design to GDS and signs it off, then takes
-the late change on that layout (`eco.mk`, patch series in `eco/`) and signs
-it off with `signoff/altair_map_eco.toml`, each with its hand-off views and
-the project's own checks, in about 25 minutes on 8 threads (run r13).
-The hand-off views land in `build/views` and `build/eco/views`
-(`doc/handoff.rst`): the abstract, the netlist, parasitics and GDS, and for
-each mode (`func`, `shift`) and corner a timing model and a self-contained
-constraint file, with the top's AXI constraints.
+project's own checks, and takes the 1 GHz grade through synthesis and
+placement with its early sign-off run and the equivalence of its placed
+netlist.
+`make signoff` builds the closed design to GDS and signs it off, takes the
+late change on that layout (`eco.mk`, patch series in `eco/`) and signs it
+off with `signoff/altair_map_eco.toml`, then builds the 1 GHz grade
+(`grade.mk`, in `build/1ghz`) and signs it off with
+`signoff/altair_map_1ghz.toml`, each with its hand-off views and the
+project's own checks, in about 46 minutes on 8 threads (run r15).
+The hand-off views land in `build/views`, `build/eco/views` and
+`build/1ghz/views` (`doc/handoff.rst`): the abstract, the netlist, parasitics
+and GDS, and for each mode (`func`, `shift`) and corner a timing model and a
+self-contained constraint file, with the top's AXI constraints.
 Open items are listed in `tb/pending`, each with its figure and cause.
 
 The tools, their versions and which runs each step are listed in
@@ -104,13 +132,16 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
   left), and 64 of its 239 new gates went into free room next to their
   targets rather than onto spares, mostly in track 0's channel, whose spares
   stand at its ends because the channel's routing is at 98%.
-- One mutant survives in both designs, argued equivalent in
+- One mutant survives in all three designs, argued equivalent in
   `doc/verification.rst`.
 - The timing models relate the AXI ports to every core clock edge, so a top
   needs the delivered AXI constraints for the bridge's second cycle
   (`doc/handoff.rst`). With them, a stand-in bridge register at the pins
-  with no wire misses hold by 4.4 ps at FF, by its own hold time, which the
-  block's 0 ps minimum output budget leaves to the top.
+  with no wire misses hold by 4.4 ps at FF on the 800 MHz designs, and by
+  20.5 to 30.3 ps at every corner on the grade, by its own hold time, which
+  the block's 0 ps minimum output budget leaves to the top.
+- The grade carries 5,840 hold buffers, 14% of its cells, because its LVT
+  flops leave 4,323 endpoints short of hold at FF after the tree (run g03).
 - The sign-off DRC deck samples 41 of the die's 204 windows, as the command
   draws them.
 - The project's four-state reset check, like the simulator, takes a change of
@@ -124,7 +155,7 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 - The late change's routing stage repeats the closed design's write-out steps
   (database, DEF, netlist, extraction), because the closed design's scripts
   stay as tagged.
-- No limit in the locked file was found to misstate the requirements.
+- No limit in the locked files was found to misstate the requirements.
 
 ## Documents
 
@@ -136,3 +167,4 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 - `doc/design_review.rst`, the review findings and what covers each
 - `doc/eco.rst`, the late change and how it is taken
 - `doc/handoff.rst`, the hand-off views and how they were checked
+- `doc/grade_1ghz.rst`, the 1 GHz grade and how it was closed

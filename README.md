@@ -24,7 +24,7 @@ views' checks passed on all three.
   hand-off views: one self-contained constraint file for each mode and
   corner, shift-mode timing models, and the top's constraints for the AXI
   ports.
-- Release 1.1 (tag `v1.1`, on the commit that records run r15) adds the 1 GHz grade
+- Release 1.1 (tag `v1.1`, commit 0adcab4, which records run r15) adds the 1 GHz grade
   `altair_map_1ghz`, the late change closed at a 1.0 ns core clock on the
   same outline, pins and macros, as a drop-in part (`doc/grade_1ghz.rst`).
   The 800 MHz designs rebuild unchanged.

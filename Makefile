@@ -10,9 +10,10 @@
 #   make bench       sign-off lock, design and testbench checks
 #   make early       sign-off constraint and tap checks on the placed layout
 #   make ci          all that CI runs
-#   make signoff     the whole sign-off of the closed design, the late change and the 1 GHz grade,
-#                    outside CI
+#   make signoff     the whole sign-off of the closed design, the late change, the overflow
+#                    interrupt's metal-only change and the 1 GHz grade, outside CI
 #   make eco         the late change taken on the closed layout (eco.mk)
+#   make metal       the overflow interrupt wired on the late change's layout (metal.mk)
 #   make grade-place the 1 GHz grade through placement (grade.mk)
 #
 # The tools and their options are named in tools/tools.mk.
@@ -223,10 +224,12 @@ signoff-closed: ci sizes equiv-synth finish views $(FINAL_FILES) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/full
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/sizes $(BUILD)/equiv $(SIGNOFF_DIR) $(LIB_DIR) $(PNR_DIR) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco
+	rm -rf $(SYNTH_DIR) $(BUILD)/sizes $(BUILD)/equiv $(SIGNOFF_DIR) $(LIB_DIR) $(PNR_DIR) $(BUILD)/views $(BUILD)/checks $(BUILD)/eco \
+		$(BUILD)/metal
 
 include eco.mk
 include grade.mk
+include metal.mk
 
 FORCE:
 

@@ -32,20 +32,25 @@ eco-synth: $(ECO_DIR)/synth/netlist.v
 
 eco-equiv: $(ECO_DIR)/equiv/pass
 
-# copies of the base's files with the series applied, and a design file that names them
+# $(call patched_design,SRC,PATCHES) copies the base's files into SRC, applies
+# PATCHES in order and writes the target, a design file that names the copies
+define patched_design
+rm -rf $(1)
+mkdir -p $(1)/doc
+cd $(ECO_BASE) && cp -r design.json rtl tb $(abspath $(1))/
+cp $(addprefix $(ECO_BASE)/,doc/specification.rst doc/interface.rst) $(1)/doc/
+for patch in $(2); do \
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+done
+python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
+	d["files"] = [src + "/" + f for f in d["files"]]; \
+	d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	d["spec"] = src + "/" + d["spec"]; d["model"] = src + "/" + d["model"]; \
+	json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $@
+endef
+
 $(ECO_DESIGN): eco/series $(ECO_SERIES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
-	cd $(ECO_BASE) && cp -r design.json rtl tb $(abspath $(ECO_SRC))/
-	cp $(addprefix $(ECO_BASE)/,doc/specification.rst doc/interface.rst) $(ECO_SRC)/doc/
-	for patch in $(ECO_SERIES); do \
-		patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
-		d["files"] = [src + "/" + f for f in d["files"]]; \
-		d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
-		d["spec"] = src + "/" + d["spec"]; d["model"] = src + "/" + d["model"]; \
-		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	$(call patched_design,$(ECO_SRC),$(ECO_SERIES))
 
 # the patched bench, each run of the design file
 ECO_BENCH_MODELS = $(wildcard $(ECO_BASE)/models/*.v) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -333,7 +333,7 @@ class Simulation:
                 self.origin.setdefault(net, 'gate')
 
 
-def pattern_source(seed):
+def pattern_source(seed, values=()):
     generator = random.Random(seed)
     cache = {}
     group_bias = {}
@@ -352,8 +352,16 @@ def pattern_source(seed):
         if key in cache:
             return cache[key]
         group = re.sub(r'\\?\[\d+\\?\]', '', key)
+        index = re.findall(r'\[(\d+)\\?\]', key)
+        listed = [numbers for pattern, numbers in values if fnmatch.fnmatchcase(group, pattern)]
         value = 0
         for segment in range(segments):
+            # a quarter of the segments hold a listed bus at one of its values
+            if listed and index and segment % 4 == 1:
+                number = listed[0][(segment // 4) % len(listed[0])]
+                word = (1 << width) - 1 if (number >> int(index[-1])) & 1 else 0
+                value |= word << (segment * width)
+                continue
             word = generator.getrandbits(width)
             level = bias(group, segment)
             for _ in range(abs(level)):
@@ -379,6 +387,10 @@ def main():
     parser.add_argument('--spare', default='spare_*', help='names of spare cells, which the new netlist lacks')
     parser.add_argument('--tcl', help='patch as Tcl lists')
     parser.add_argument('--report', help='summary as JSON')
+    parser.add_argument('--patch', help='patch as JSON')
+    parser.add_argument('--values', action='append', default=[],
+                        help='PATTERN=V1,V2: registers of a bus that a quarter of the patterns hold at these values')
+    parser.add_argument('--cones', help='file of next states given by hand for some registers')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--group', type=int, default=8, help='least registers that share a difference net')
     parser.add_argument('--fanout', type=int, default=8, help='registers a buffer of a difference net drives')
@@ -398,7 +410,8 @@ def main():
 
     old = Netlist(args.old)
     new = Netlist(args.new)
-    source = pattern_source(args.seed)
+    values = [(item.split('=')[0], [int(number, 0) for number in item.split('=')[1].split(',')]) for item in args.values]
+    source = pattern_source(args.seed, values)
     old_sim = Simulation(old, cells, source, constants)
     new_sim = Simulation(new, cells, source, constants)
 
@@ -662,10 +675,58 @@ def main():
             else:
                 grouped[name] = add_cell('XOR2x2_ASAP7_75t_R', {'A': old_data, 'B': load}, 'Y')
 
+    # Next states given by hand: gates on nets of the old netlist, named by a
+    # pin that they reach, and on the new registers' outputs. Each must equal
+    # the new netlist's next state in every pattern.
+    given = {}
+    if args.cones:
+        names = {}
+        values = {}
+        compiled_cones = {}
+        for fields in [line.split('#')[0].split() for line in open(args.cones)]:
+            if not fields:
+                continue
+            kind = fields[0]
+            if kind == 'from':
+                name, (cell, pin) = fields[1], fields[2].rsplit('/', 1)
+                if cell not in old.instances or not old.instances[cell][1].get(pin):
+                    raise ValueError(f'{args.cones}: the old netlist has no pin {fields[2]}')
+                names[name] = old.instances[cell][1][pin][0]
+                values[name] = old_sim.value[names[name]]
+            elif kind == 'register':
+                name, register = fields[1], fields[2]
+                if register not in added:
+                    raise ValueError(f'{args.cones}: {register} is not a new register')
+                output = [nets[0] for pin, nets in new.instances[register][1].items() if pin in ('Q', 'QN') and nets][0]
+                names[name] = resolve(output)
+                values[name] = new_sim.value[output]
+            elif kind == 'gate':
+                master, name = fields[1] + '_ASAP7_75t_R', fields[2]
+                inputs = dict(item.split('=') for item in fields[3:])
+                pin, function = next(iter(cells[master]['outputs'].items()))
+                if master not in compiled_cones:
+                    compiled_cones[master] = compile_function(function)
+                values[name] = eval(compiled_cones[master], {}, {'v': {key: values[net] for key, net in inputs.items()}}) & mask
+                names[name] = f'{args.prefix}n{len(new_cells)}'
+                new_cells.append((f'{args.prefix}{len(new_cells)}', master,
+                                  {key: names[net] for key, net in inputs.items()}, {pin: names[name]}))
+                new_nets.add(names[name])
+            elif kind == 'next':
+                register, name = fields[1], fields[2]
+                if register not in new_sim.registers:
+                    raise ValueError(f'{args.cones}: no register {register}')
+                wrong = bin(values[name] ^ new_sim.value[new_sim.registers[register]]).count('1')
+                if wrong:
+                    raise ValueError(f'{args.cones}: {name} differs from the next state of {register} in {wrong} patterns')
+                given[register] = names[name]
+                print(f'{register}: next state given by hand, equal in all {PATTERNS} patterns')
+            else:
+                raise ValueError(f'{args.cones}: unknown line {" ".join(fields)}')
+
     reconnect = []
     for name in changed:
         owner['name'] = name
-        reconnect.append((name, 'D', grouped.get(name) or resolve(new_sim.registers[name])))
+        reconnect.append((name, 'D', given.get(name) or grouped.get(name) or resolve(new_sim.registers[name])))
     scan_map = dict(zip(args.scan_map.split()[0::2], args.scan_map.split()[1::2]))
     flops = []
     for name in added:
@@ -677,7 +738,7 @@ def main():
         # registers of the same clock, for the clock leaf and the scan chain
         peers = sorted(other for other, (other_master, other_pins) in new.instances.items()
                        if other in old_sim.registers and other_pins.get('CLK', [None])[0] == clock)
-        flops.append((name, scan_master, resolve(new_sim.registers[name]), f'{args.prefix}q{added.index(name)}',
+        flops.append((name, scan_master, given.get(name) or resolve(new_sim.registers[name]), f'{args.prefix}q{added.index(name)}',
                       peers[:4000]))
     for key in sink_changes:
         print(f'an observed point changed: {key}', file=sys.stderr)
@@ -696,6 +757,13 @@ def main():
     }
     if args.report:
         json.dump(summary, open(args.report, 'w'), indent=1)
+    if args.patch:
+        json.dump({'cells': [{'name': name, 'master': master, 'inputs': connections, 'outputs': outputs}
+                             for name, master, connections, outputs in new_cells],
+                   'flops': [{'name': name, 'master': master, 'data': data, 'output': output}
+                             for name, master, data, output, peers in flops],
+                   'reconnect': [{'register': name, 'pin': pin, 'net': net} for name, pin, net in reconnect]},
+                  open(args.patch, 'w'), indent=1)
     if args.tcl:
         with open(args.tcl, 'w') as out:
             out.write('set eco_cells {\n')

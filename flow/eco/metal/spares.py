@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+
+from def_reader import read_def
+
+OUTPUTS = ('Y', 'QN', 'Q', 'CON', 'SN', 'H', 'L')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--def', dest='def_file', required=True, help='routed start layout')
+    parser.add_argument('--json', required=True, help='unused spare cells, written')
+    parser.add_argument('--masters', help='masters of the unused spare gates, one a line, written')
+    args = parser.parse_args()
+
+    components, nets, units = read_def(args.def_file)
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+    tie_nets = {net for net, pins in nets.items()
+                if any(components.get(inst, ('',))[0].startswith('TIE') for inst, _ in pins)}
+
+    spares = []
+    for name, (master, x, y, orient) in sorted(components.items()):
+        if not name.startswith('spare_') or master.startswith('TIE') or 'lockup' in name:
+            continue
+        group = re.sub(r'(_flop)?_\d+(_\d+)?$', '', name)
+        if master.startswith('SDFH'):
+            kind = 'flop'
+            used = pin_net.get((name, 'D')) not in tie_nets
+        else:
+            kind = 'gate'
+            outputs = [pin_net[(name, pin)] for pin in OUTPUTS if (name, pin) in pin_net]
+            used = any(len(nets[net]) > 1 for net in outputs)
+        if not used:
+            spares.append({'name': name, 'master': master, 'kind': kind, 'group': group,
+                           'x': x / units, 'y': y / units, 'orient': orient})
+
+    json.dump(spares, open(args.json, 'w'), indent=1)
+    if args.masters:
+        masters = sorted({spare['master'] for spare in spares if spare['kind'] == 'gate'})
+        open(args.masters, 'w').write('\n'.join(masters) + '\n')
+
+    count = defaultdict(Counter)
+    for spare in spares:
+        count[spare['group']][spare['master'].replace('_ASAP7_75t_R', '')] += 1
+    for group in sorted(count):
+        mix = ', '.join(f'{number} {master}' for master, number in sorted(count[group].items()))
+        print(f'{group}: {sum(count[group].values())} unused ({mix})')
+    if not spares:
+        sys.exit('no unused spare cell in the start layout')
+
+
+if __name__ == '__main__':
+    main()

@@ -42,8 +42,8 @@ $(METAL_DIR)/synth/netlist.v: private FUNC_SDC = $(ECO_BASE)/constraints/func.sd
 $(METAL_DIR)/synth/netlist.v: $(METAL_DESIGN) $(SYNTH_SCRIPT) | $(SLOW_LIBS) $(MACRO_LIBS)
 	$(call synthesize,$(METAL_DIR)/synth,$(SM_WIDTH),0)
 
-$(METAL_DIR)/equiv_synth/pass: RTL = $(call metal_list,d["files"])
-$(METAL_DIR)/equiv_synth/pass: SYNTH_DIR = $(METAL_DIR)/synth
+$(METAL_DIR)/equiv_synth/pass: private RTL = $(call metal_list,d["files"])
+$(METAL_DIR)/equiv_synth/pass: private SYNTH_DIR = $(METAL_DIR)/synth
 $(METAL_DIR)/equiv_synth/pass: $(METAL_DIR)/synth/netlist.v $(EQUIV_FILES)
 	rm -f $@
 	$(call prove_equal,$<,$(@D))
@@ -267,3 +267,10 @@ $(METAL_DIR)/mutants/old_bench.log: $(METAL_DESIGN) $(ECO_DESIGN) scripts/patch_
 		echo "every mutant was caught by the bench without the interrupt's tests" >&2; false; fi
 	grep "^FAIL survived" $@.new | head -n 3
 	mv $@.new $@
+
+# CI takes the series' bench runs, the synthesis of its RTL with the proof,
+# and the mutants of its RTL lines
+METAL_CI_STEPS = metal-bench metal-synth metal-equiv-synth metal-mutants
+CI_STEPS += $(METAL_CI_STEPS)
+
+ci: $(METAL_CI_STEPS)

@@ -238,8 +238,15 @@ metal-checks: metal metal-synth floorplan-check
 	$(MAKE) --no-print-directory checks-final $(METAL_SUBMAKE_ARGS) CHECKS_DIR=$(METAL_DIR)/checks \
 		CHECK_ROUTED=$(METAL_PNR)/final.v CHECK_ROUTED_LAYOUT=$(METAL_PNR)/final.def CHECK_SYNTH=$(METAL_DIR)/synth/netlist.v
 
+# after sign-off, its slacks at the new and changed registers, read from its timing tables
+metal_endpoints = $(shell python3 -c 'import json, sys; a = json.load(open(sys.argv[1])); \
+	print(" ".join(["\x27" + i["register"].replace("\\", "") + "/D\x27" for i in a["reconnect"]] + [i["spare"] + "/D" for i in a["flops"]]))' \
+	$(METAL_DIR)/assign.json)
+
 signoff-metal: signoff-eco metal metal-bench metal-mutants metal-equiv metal-report metal-cases metal-views metal-clock-report metal-checks
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) $(METAL_SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/metal
+	python3 $(METAL_STAGE)/new_paths.py --timing $(SIGNOFF_DIR)/metal/timing --endpoints $(metal_endpoints) \
+		--report $(METAL_DIR)/reports/new_paths.rpt
 
 signoff: signoff-metal
 

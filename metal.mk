@@ -181,6 +181,21 @@ $(METAL_DIR)/reports/spares.rpt: $(METAL_DIR)/assign.json $(METAL_PNR)/final.def
 	@mkdir -p $(@D)
 	cp $(METAL_DIR)/assign.log $@
 
+# the taken spares and the new wires beside the register slave
+METAL_PICTURE_AREA = 115 83 133 96
+METAL_PICTURE_REGISTERS = u_axi_regs.irq$$_DFF_P_ u_axi_regs.axi_rdata[2]$$_DFF_P_ u_axi_regs.overflow[0]$$_DFF_P_ \
+	u_axi_regs.overflow[1]$$_DFF_P_
+
+metal-report: $(METAL_DIR)/reports/eco_area.png
+
+$(METAL_DIR)/reports/eco_area.png: $(METAL_PNR)/final.gds $(METAL_PNR)/final.def $(METAL_DIR)/assign.json scripts/eco_picture.py
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; a = json.load(open(sys.argv[1])); \
+		print("\n".join([i["spare"] for i in a["cells"] + a["flops"]] + sys.argv[2:]))' \
+		$(METAL_DIR)/assign.json '$(METAL_PICTURE_REGISTERS)' | tr ' ' '\n' > $(@D)/eco_area.cells
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --gds $(METAL_PNR)/final.gds --def $(METAL_PNR)/final.def \
+		--cells $(@D)/eco_area.cells --nets $(METAL_PNR)/touched.txt --area $(METAL_PICTURE_AREA) --out $@
+
 # Failing cases: a cone file with two nets swapped must fail the check of
 # the given next states, and sign-off's frozen check must fail a layout with
 # one cell added and one with a changed net's wire on M6.

@@ -50,9 +50,9 @@ $(METAL_DIR)/equiv_synth/pass: $(METAL_DIR)/synth/netlist.v $(EQUIV_FILES)
 	touch $@
 
 # unused spare cells of the start layout
-$(METAL_DIR)/spares.json $(METAL_DIR)/spare_masters.txt &: $(METAL_START)/final.def $(METAL_STAGE)/spares.py $(METAL_STAGE)/def_reader.py
+$(METAL_DIR)/spares.json: $(METAL_START)/final.def $(METAL_STAGE)/spares.py $(METAL_STAGE)/def_reader.py
 	@mkdir -p $(@D)
-	python3 $(METAL_STAGE)/spares.py --def $< --json $(METAL_DIR)/spares.json --masters $(METAL_DIR)/spare_masters.txt
+	python3 $(METAL_STAGE)/spares.py --def $< --json $@
 
 # nets with wires or vias on the held layers (V5 and M6 up)
 $(METAL_DIR)/held_nets.txt: $(METAL_START)/final.def $(METAL_STAGE)/held_nets.py

@@ -14,7 +14,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True, help='routed start layout')
     parser.add_argument('--json', required=True, help='unused spare cells, written')
-    parser.add_argument('--masters', help='masters of the unused spare gates, one a line, written')
     args = parser.parse_args()
 
     components, nets, units = read_def(args.def_file)
@@ -42,9 +41,6 @@ def main():
                            'x': x / units, 'y': y / units, 'orient': orient})
 
     json.dump(spares, open(args.json, 'w'), indent=1)
-    if args.masters:
-        masters = sorted({spare['master'] for spare in spares if spare['kind'] == 'gate'})
-        open(args.masters, 'w').write('\n'.join(masters) + '\n')
 
     count = defaultdict(Counter)
     for spare in spares:

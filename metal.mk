@@ -114,9 +114,11 @@ $(METAL_PNR)/routed_touched.def $(METAL_DIR)/assign.json $(METAL_PNR)/touched.tx
 	for round in $$(seq $(METAL_ROUTE_ROUNDS)); do \
 		$(MAKE) --no-print-directory metal-route-round || exit 1; \
 		status=0; python3 $(METAL_STAGE)/route_faults.py --drc $(METAL_PNR)/reports/metal_route.drc.rpt \
+			--drc $(METAL_PNR)/reports/metal_branches.drc.rpt \
 			--assign $(METAL_DIR)/assign.json --spares $(METAL_DIR)/spares.json --exclude $(METAL_PNR)/excluded.txt \
 			--branches $(METAL_PNR)/branch_nets.txt || status=$$?; \
-		if [ $$status = 0 ]; then cp $(METAL_PNR)/routed_round.def $(METAL_PNR)/routed_touched.def; break; fi; \
+		if [ $$status = 0 ]; then cp $(METAL_PNR)/routed_branches.def $(METAL_PNR)/routed_touched_branches.def; \
+			cp $(METAL_PNR)/routed_round.def $(METAL_PNR)/routed_touched.def; break; fi; \
 		if [ $$status != 1 ]; then break; fi; \
 	done
 	@test -f $(METAL_PNR)/routed_touched.def || { echo "the router left faults after $(METAL_ROUTE_ROUNDS) rounds"; false; }
@@ -131,7 +133,7 @@ metal-route-round:
 # the new wires spliced into the rewired layout, which is then extracted and timed
 $(METAL_PNR)/spliced.def: $(METAL_PNR)/routed_touched.def $(METAL_STAGE)/splice.py
 	python3 $(METAL_STAGE)/splice.py --layout $(METAL_PNR)/rewired.def --routed $< --touched $(METAL_PNR)/touched.txt \
-		--branches $(METAL_PNR)/branch_nets.txt --out $@
+		--branches $(METAL_PNR)/branch_nets.txt --branch-routes $(METAL_PNR)/routed_touched_branches.def --out $@
 
 $(METAL_PNR)/final.odb $(METAL_PNR)/final.def $(METAL_PNR)/final.v $(METAL_PNR)/final.spef &: $(METAL_PNR)/spliced.def \
 		$(METAL_STAGE)/3_finish.tcl $(METAL_SHARED)

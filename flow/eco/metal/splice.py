@@ -51,6 +51,20 @@ def branch_points(routing, layer):
     return found
 
 
+def statements(routing):
+    """the routing statements of a net, each without its NEW or ROUTED"""
+    text = re.sub(r'^.*?\+ ROUTED', '', routing, count=1, flags=re.S) if '+ ROUTED' in routing else routing
+    return [part.strip().rstrip(';').strip() for part in re.split(r'\s+NEW\s+', ' ' + text.strip()) if part.strip()]
+
+
+def normal(statement):
+    """a statement with its repeated coordinates written out"""
+    match = re.match(r'(M\d+)\s+((?:\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*)+)(.*)', statement)
+    if not match:
+        return statement
+    return (match.group(1), tuple(points_of(match.group(2))), match.group(3).strip())
+
+
 def outside_pin(routing, layer, box):
     """a branch's routing without its wires and patches that lie on the pin,
     which only double the old segment there"""
@@ -87,12 +101,17 @@ def main():
     parser.add_argument('--layout', required=True, help='rewired layout, the touched nets without wires')
     parser.add_argument('--routed', required=True, help='scratch layout with the touched nets routed')
     parser.add_argument('--touched', required=True, help='touched nets, one a line')
-    parser.add_argument('--branches', help='branch nets and the held nets that they join, one pair a line')
+    parser.add_argument('--branches', help='branch nets, the held nets that they join and where, one a line')
+    parser.add_argument('--branch-routes', help='scratch layout with the branches routed')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     text, vias, nets = sections(args.layout)
     _, routed_vias, routed_nets = sections(args.routed)
+    if args.branch_routes:
+        _, branch_vias, branch_nets = sections(args.branch_routes)
+        routed_vias = {**routed_vias, **branch_vias}
+        routed_nets = {**routed_nets, **{name: entry for name, entry in branch_nets.items() if name.startswith('metal_branch_')}}
     touched = open(args.touched).read().split()
 
     def key(name):
@@ -122,6 +141,15 @@ def main():
             if entry is None or 'ROUTED' not in entry:
                 sys.exit(f'branch {branch} of net {name} was not routed')
             routing = entry[entry.index('+ ROUTED') + len('+ ROUTED'):].rstrip().rstrip(';').rstrip()
+            if layer == 'PIN':
+                # A branch to one of the old net's load pins joins it there.
+                # It may run up the old net's own stack of vias at the pin,
+                # and a cut drawn twice reads as a short, so a wire or via that
+                # the old net already has is left out.
+                old_statements = {normal(statement) for statement in statements(body)}
+                kept = [statement for statement in statements(routing) if normal(statement) not in old_statements]
+                paths.append('\n      NEW ' + '\n      NEW '.join(kept))
+                continue
             routing = outside_pin(routing, layer, box)
             paths.append('\n      NEW ' + routing.strip())
             joints = [point for point in branch_points(routing, layer)

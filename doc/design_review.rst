@@ -380,3 +380,49 @@ above.
        177 of its 241 new cells on them.
      - Run r11.
 
+
+Review of the overflow interrupt
+--------------------------------
+
+The plan of the overflow interrupt and of the grade's second revision was
+reviewed before the change, and one finding changed the interrupt's rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-23
+     - serious
+     - A counter of set 0 at full scale makes every hit on its bin an
+       overflow event. Firmware clears ``INT_STATUS`` bit 2 and writes 1 to
+       ``STATUS`` bit 8 to re-arm, and the write acts in a cycle with an
+       event. The event wins, so the flag stays 1, and since the event
+       found it at 1 the bit is not set again. Every later event also finds
+       the flag at 1, so no interrupt comes until a CLEAR, while firmware
+       believes it has re-armed.
+     - Bit 2 is also set by an event that meets a clear of its set's flag
+       (a write of 1 or a CLEAR) in the same cycle.
+     - ``overflow_interrupt`` in the ``preload`` run: the flag's clear one
+       cycle before, in and after its set's overflow, with the events on
+       both core-edge parities, and a clear with no event; the patch's
+       mutants (59 of 59 caught). A CLEAR cannot act in its own set's
+       overflow cycle (the metal-only change's page), so that arm is
+       covered by the same RTL term and the nearest reachable cycle.
+   * - DR-24
+     - not adopted
+     - The new core-clock bits were taken to be decoded straight from the
+       AXI inputs, 1,250 ps after the forwarded clock, which would miss
+       setup by about 250 ps at 800 MHz.
+     - None: the register slave registers the write request on ``axi_clk``
+       and decodes register writes from the engine's one-cycle core-clock
+       strobe, so the new bits take the decode of bits 1:0 and no path
+       runs from an AXI input to them. The second revision of the 1 GHz
+       grade stands spare flops on ``axi_clk`` beside the register slave.
+     - Sign-off setup at SS on the new registers' paths of the metal-only
+       layout, run r17: ``INT_ENABLE`` bit 2 +398.4 ps, ``INT_STATUS`` bit 2
+       +34.5 ps, ``irq`` +12.6 ps.

@@ -201,3 +201,73 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 / 6,106 um2
      - `r15 release 1.1 sign-off <r15_release_1_1.rst>`_
+   * - m01
+     - a393b76 with the interrupt uncommitted
+     - metal-only change, cones copied from a synthesis on the spares' masters; given up
+     - -422.9 / -546.7 (flow)
+     - -988.2
+     - +17.2 (flow)
+     - 0
+     - not run
+     - 5,834 um2
+     - `m01 to m05 the overflow interrupt <m01_metal_interrupt.rst>`_
+   * - m02
+     - a393b76 with the interrupt uncommitted
+     - metal-only change, held nets joined by branches, routed; sign-off slack only; given up
+     - -115.4 / -118.7 (flow); -43.7 at sign-off
+     - 
+     - +17.2 (flow)
+     - 0
+     - not run
+     - 5,834 um2
+     - `m01 to m05 the overflow interrupt <m01_metal_interrupt.rst>`_
+   * - m03
+     - a393b76 with the interrupt uncommitted
+     - metal-only change, next states by hand; whole sign-off, FAIL on parasitics and the record
+     - +38.7 at sign-off, on partial parasitics
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 5,834 um2
+     - `m01 to m05 the overflow interrupt <m01_metal_interrupt.rst>`_
+   * - m04
+     - a393b76 with the interrupt uncommitted
+     - metal-only change, branch joints made path ends; parasitics, routing and LVS pass
+     - -35.4 / -54.0 (flow)
+     - 
+     - +17.2 (flow)
+     - 0
+     - not run
+     - 5,834 um2
+     - `m01 to m05 the overflow interrupt <m01_metal_interrupt.rst>`_
+   * - r16
+     - 5f38aab
+     - release 1.2 sign-off of four designs; SIGNOFF PASS three times, FAIL on the interrupt's setup
+     - +90.2 / +40.9 / -24.3 / +101.6 (closed / late change / interrupt / grade)
+     - -29.0 (interrupt)
+     - +13.9 / +14.1 / +13.9 / +14.4
+     - 0
+     - 0
+     - 5,828 / 5,834 / 5,834 / 6,106 um2
+     - `r16 and r17 release 1.2 <r16_r17_release_1_2.rst>`_
+   * - m05
+     - 3ea39e7
+     - metal-only change, branches to the flags' D pins; slack, parasitics, routing, LVS and frozen pass
+     - +12.6 at sign-off (-12.7 flow)
+     - 0
+     - +13.9
+     - 0
+     - not run
+     - 5,834 um2
+     - `m01 to m05 the overflow interrupt <m01_metal_interrupt.rst>`_
+   * - r17
+     - 3ea39e7
+     - release 1.2 sign-off of four designs, SIGNOFF PASS four times
+     - +90.2 / +40.9 / +12.6 / +101.6 (closed / late change / interrupt / grade)
+     - 0
+     - +13.9 / +14.1 / +13.9 / +14.4
+     - 0
+     - 0
+     - 5,828 / 5,834 / 5,834 / 6,106 um2
+     - `r16 and r17 release 1.2 <r16_r17_release_1_2.rst>`_

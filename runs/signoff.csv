@@ -44,3 +44,18 @@ altair_map_eco,setup_slack_ns,0.040861
 altair_map_eco,synth_cells,34139
 altair_map_eco,timed_endpoints,29725
 altair_map_eco,wire_length_um,245784
+altair_map_metal_eco,bench_pairs_per_64_cycles,48
+altair_map_metal_eco,bench_workload_end_ns,13820
+altair_map_metal_eco,bench_workload_start_ns,983
+altair_map_metal_eco,cell_area_um2,5833.92
+altair_map_metal_eco,core_area_um2,18321.8
+altair_map_metal_eco,die_area_um2,18923.7
+altair_map_metal_eco,excepted_endpoints,0
+altair_map_metal_eco,exceptions,4
+altair_map_metal_eco,hold_slack_ns,0.01392
+altair_map_metal_eco,period_ns,1.25
+altair_map_metal_eco,power_mw,81.5807
+altair_map_metal_eco,setup_slack_ns,0.012643
+altair_map_metal_eco,synth_cells,33661
+altair_map_metal_eco,timed_endpoints,29729
+altair_map_metal_eco,wire_length_um,246151

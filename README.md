@@ -10,11 +10,12 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, closed design, late change and 1 GHz grade, release 1.1.**
-`make signoff` from a clean checkout of commit a1c4cdb (run r15)
-ended with `SIGNOFF PASS altair_map`, `SIGNOFF PASS altair_map_eco` and
-`SIGNOFF PASS altair_map_1ghz`, and the project's own checks and the hand-off
-views' checks passed on all three.
+**Status: signed off, closed design, late change, overflow interrupt (metal-only
+change) and 1 GHz grade, release 1.2.**
+`make signoff` from a clean checkout of commit 3ea39e7 (run r17)
+ended with `SIGNOFF PASS altair_map`, `SIGNOFF PASS altair_map_eco`,
+`SIGNOFF PASS altair_map_metal_eco` and `SIGNOFF PASS altair_map_1ghz`, and
+the project's own checks and the hand-off views' checks passed on all four.
 
 - The closed design is tagged `closed-1.0` (commit 3687979, run r10).
 - The late change, counters that saturate with sticky overflow flags in
@@ -28,6 +29,12 @@ views' checks passed on all three.
   `altair_map_1ghz`, the late change closed at a 1.0 ns core clock on the
   same outline, pins and macros, as a drop-in part (`doc/grade_1ghz.rst`).
   The 800 MHz designs rebuild unchanged.
+- Release 1.2 (tag `v1.2`, commit @V12@, which records run r17) adds
+  the overflow interrupt (`INT_ENABLE` and `INT_STATUS` bit 2) to the
+  800 MHz part as a metal-only change of the late change's routed layout,
+  `altair_map_metal_eco`: 15 spare gates and 2 spare flops rewired, wires
+  changed on M1 to M5 and V1 to V4 alone (`doc/metal_eco.rst`).
+  The 1 GHz grade lacks the interrupt until its second revision.
 
 Tags may not carry over, so the commits are written here.
 
@@ -36,31 +43,32 @@ Tags may not carry over, so the commits are written here.
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted
 parasitics.
 Closed-design figures are from run r10 (commit 3687979), late-change
-figures from run r11 (commit a0fe159 on r10's layout), and the grade's from
-run r14 (commit 7d29cc6).
-Runs r12 to r15 rebuilt the designs from clean checkouts and gave the same
-figures.
+figures from run r11 (commit a0fe159 on r10's layout), the grade's from
+run r14 (commit 7d29cc6), and the metal-only change's from run r17 (commit
+3ea39e7, on the late change's layout as r17 rebuilt it).
+Runs r12 to r17 rebuilt the designs from clean checkouts and gave the same
+figures for the designs that each had before.
 
-| target (specification) | limit | closed design (r10) | late change (r11) | 1 GHz grade (r14) |
-|---|---|---|---|---|
-| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +101.6 ps (func, SS) |
-| AXI clock (core divided by 2), setup | 2.5 ns (grade 2.0 ns), slack >= 0 | in the func worst slack | in the func worst slack | in the func worst slack |
-| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.8 ps func, +14.4 ps shift (FF) |
-| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,699 ps setup (SS) |
-| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met | met |
-| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 255.7 ps, 241.5 ps (SS) |
-| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 34.8 ps, 6.8 ps (SS) |
-| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | -2.6 / -2.3 / -2.9 ps |
-| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 | 48 at 1.0 ns (750 M pairs/s) |
-| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,691 after synthesis, 41,931 placed |
-| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.7% of 6,955 |
-| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged | unchanged, 47.8%, abstract equal pin for pin |
-| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | LVT logic, SLVT 1.0% |
-| workload power at TT | | 81.6 mW | 81.6 mW | 98.4 mW |
-| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.50% VDD, 1.65% VSS |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged | M2 to M7 routed, M1 pin access |
-| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added | |
+| target (specification) | limit | closed design (r10) | late change (r11) | metal-only interrupt (r17) | 1 GHz grade (r14) |
+|---|---|---|---|---|---|
+| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +12.6 ps (func, SS, at `irq`) | +101.6 ps (func, SS) |
+| AXI clock (core divided by 2), setup | 2.5 ns (grade 2.0 ns), slack >= 0 | in the func worst slack | in the func worst slack | in the func worst slack | in the func worst slack |
+| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.0 ps func, +13.9 ps shift (FF) | +14.8 ps func, +14.4 ps shift (FF) |
+| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,699 ps setup (SS) |
+| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met | met | met |
+| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 268.7 ps, 250.6 ps (SS) | 255.7 ps, 241.5 ps (SS) |
+| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 33.0 ps, 8.9 ps (SS) | 34.8 ps, 6.8 ps (SS) |
+| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | +1.3 / +2.6 / +2.4 ps | -2.6 / -2.3 / -2.9 ps |
+| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 | 48 | 48 at 1.0 ns (750 M pairs/s) |
+| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,661 after synthesis of both series, 38,240 placed (none added) | 33,691 after synthesis, 41,931 placed |
+| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.6%, 6,957 registers | 92.7% of 6,955 |
+| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged | unchanged, abstract equal to the late change's pin for pin | unchanged, 47.8%, abstract equal pin for pin |
+| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | 1.1% (spares keep their RVT) | LVT logic, SLVT 1.0% |
+| workload power at TT | | 81.6 mW | 81.6 mW | 81.6 mW | 98.4 mW |
+| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.50% VDD, 1.65% VSS |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged | M1 to M5 and V1 to V4 changed, V5 to M9 unchanged | M2 to M7 routed, M1 pin access |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added | unchanged, base layers and held layers too (sign-off frozen check), 0 cells added | |
 
 Insertion delay, skew and the forwarded clock are from the project's clock
 report; the gated share, SLVT share and utilization from its cell count.
@@ -97,6 +105,9 @@ would halve them for 33 ps of setup margin and were not kept.
 - Release 1.1: the 1 GHz grade, budgeted from its own first placement
   (DR-19), with the test inputs timed at the shift clock in its layout's
   constraints (DR-22).
+- Release 1.2: the overflow interrupt, also set by an event that wins over a
+  clear of its flag (DR-23), as a metal-only change whose new bits take the
+  write decode of bits 1:0 (DR-24).
 
 `doc/design_review.rst` lists each finding with what covers it.
 
@@ -106,17 +117,22 @@ The test command is `make ci`, which CI runs through `.ci/run`.
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis, the layout through placement, equivalence of the placed
 netlist with the RTL, the early sign-off run, the floorplan check and the
-project's own checks, and takes the 1 GHz grade through synthesis and
+project's own checks, takes the 1 GHz grade through synthesis and
 placement with its early sign-off run and the equivalence of its placed
-netlist.
+netlist, and runs the overflow interrupt's bench, the synthesis of its RTL
+with the proof and the mutants of its RTL lines.
 `make signoff` builds the closed design to GDS and signs it off, takes the
 late change on that layout (`eco.mk`, patch series in `eco/`) and signs it
-off with `signoff/altair_map_eco.toml`, then builds the 1 GHz grade
+off with `signoff/altair_map_eco.toml`, builds the 1 GHz grade
 (`grade.mk`, in `build/1ghz`) and signs it off with
-`signoff/altair_map_1ghz.toml`, each with its hand-off views and the
-project's own checks, in about 46 minutes on 8 threads (run r15).
-The hand-off views land in `build/views`, `build/eco/views` and
-`build/1ghz/views` (`doc/handoff.rst`): the abstract, the netlist, parasitics
+`signoff/altair_map_1ghz.toml`, and wires the overflow interrupt on the late
+change's layout (`metal.mk`, patch series in `eco/metal/`, in
+`build/metal`) and signs it off with `signoff/altair_map_metal_eco.toml`,
+each with its hand-off views and the project's own checks, in about 58
+minutes on 8 threads (run r17).
+The hand-off views land in `build/views`, `build/eco/views`,
+`build/metal/views` and `build/1ghz/views` (`doc/handoff.rst`): the
+abstract, the netlist, parasitics
 and GDS, and for each mode (`func`, `shift`) and corner a timing model and a
 self-contained constraint file, with the top's AXI constraints.
 Open items are listed in `tb/pending`, each with its figure and cause.
@@ -128,11 +144,26 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 
 ## Open items
 
+- The overflow interrupt's `irq` path is the 800 MHz part's worst setup
+  path at +12.6 ps (run r17): the event passes the late change's saturation
+  test, the flag's next state and one spare `AO221x1`. The layout flow's
+  merged constraint set, with `scan_en` and `test_mode` free, reads it at
+  -12.7 ps; the change was judged by sign-off.
+- The interrupt's next states are given by hand on nets of the late change's
+  layout, named by pins (`flow/eco/metal/interrupt_cones.txt`); another
+  start layout needs them written again, and their check fails until then.
+- A CLEAR cannot act in the cycle of an overflow of its own set, so the
+  interrupt rule's CLEAR arm is covered by the RTL term that it shares with
+  the write of 1 and by the nearest reachable cycle, not by a test of its own.
+- Outside its directed cases the bench allows `INT_STATUS` bit 2 and `irq`
+  whenever a set may hold a counter at full scale.
+- The 1 GHz grade lacks the overflow interrupt until its second revision.
+
 - The late change costs 49 ps of setup on the saturating increment (+40.9 ps
   left), and 64 of its 239 new gates went into free room next to their
   targets rather than onto spares, mostly in track 0's channel, whose spares
   stand at its ends because the channel's routing is at 98%.
-- One mutant survives in all three designs, argued equivalent in
+- One mutant survives in all four designs, argued equivalent in
   `doc/verification.rst`.
 - The timing models relate the AXI ports to every core clock edge, so a top
   needs the delivered AXI constraints for the bridge's second cycle
@@ -154,7 +185,7 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
   reset), but no run drives one.
 - The late change's routing stage repeats the closed design's write-out steps
   (database, DEF, netlist, extraction), because the closed design's scripts
-  stay as tagged.
+  stay as tagged; the metal-only change's finish stage does too.
 - No limit in the locked files was found to misstate the requirements.
 
 ## Documents
@@ -166,5 +197,6 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 - `doc/verification.rst`, the testbench and the project's own checks
 - `doc/design_review.rst`, the review findings and what covers each
 - `doc/eco.rst`, the late change and how it is taken
+- `doc/metal_eco.rst`, the overflow interrupt as a metal-only change
 - `doc/handoff.rst`, the hand-off views and how they were checked
 - `doc/grade_1ghz.rst`, the 1 GHz grade and how it was closed

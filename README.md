@@ -29,7 +29,7 @@ the project's own checks and the hand-off views' checks passed on all four.
   `altair_map_1ghz`, the late change closed at a 1.0 ns core clock on the
   same outline, pins and macros, as a drop-in part (`doc/grade_1ghz.rst`).
   The 800 MHz designs rebuild unchanged.
-- Release 1.2 (tag `v1.2`, commit @V12@, which records run r17) adds
+- Release 1.2 (tag `v1.2`, commit 71411db, which records run r17) adds
   the overflow interrupt (`INT_ENABLE` and `INT_STATUS` bit 2) to the
   800 MHz part as a metal-only change of the late change's routed layout,
   `altair_map_metal_eco`: 15 spare gates and 2 spare flops rewired, wires

@@ -250,7 +250,7 @@ A record of each run stands beside this table.
      - 0
      - 0
      - 5,828 / 5,834 / 5,834 / 6,106 um2
-     - `r16 and r17 release 1.2 <r16_r17_release_1_2.rst>`_
+     - `r16 to r18 release 1.2 <r16_r17_release_1_2.rst>`_
    * - m05
      - 3ea39e7
      - metal-only change, branches to the flags' D pins; slack, parasitics, routing, LVS and frozen pass
@@ -270,4 +270,14 @@ A record of each run stands beside this table.
      - 0
      - 0
      - 5,828 / 5,834 / 5,834 / 6,106 um2
-     - `r16 and r17 release 1.2 <r16_r17_release_1_2.rst>`_
+     - `r16 to r18 release 1.2 <r16_r17_release_1_2.rst>`_
+   * - r18
+     - 83c8caf, on r17's build
+     - sign-off of the metal-only interrupt alone with its record compared, SIGNOFF PASS
+     - +12.6
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 5,834 um2
+     - `r16 to r18 release 1.2 <r16_r17_release_1_2.rst>`_

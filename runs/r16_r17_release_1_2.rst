@@ -1,5 +1,5 @@
-r16 and r17 release 1.2 sign-off of four designs
-================================================
+r16 to r18 release 1.2 sign-off of four designs
+===============================================
 
 Both runs cloned the project into an empty folder and ran ``make signoff
 THREADS=8 METAL_SIGNOFF_RECORD=--record``, which builds and signs off the
@@ -53,5 +53,13 @@ own checks                     8 chains of 871 bits, reset from X, SLVT 1.1%, cl
                                report at three corners, floorplan check
 =============================  ==========================================================
 
-Not run: the interrupt's record comparison, which the next clean run makes
-against the row that r17 wrote.
+Run r18 then signed off the interrupt alone, on r17's build with the
+committed record (commit 83c8caf), and compared its figures with the row
+that r17 wrote:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS altair_map_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI on a clean clone of commit 83c8caf: 18 steps passed, 0 failed.

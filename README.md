@@ -16,6 +16,7 @@ change) and 1 GHz grade, release 1.2.**
 ended with `SIGNOFF PASS altair_map`, `SIGNOFF PASS altair_map_eco`,
 `SIGNOFF PASS altair_map_metal_eco` and `SIGNOFF PASS altair_map_1ghz`, and
 the project's own checks and the hand-off views' checks passed on all four.
+Run r18 signed off the interrupt again with its new record row compared.
 
 - The closed design is tagged `closed-1.0` (commit 3687979, run r10).
 - The late change, counters that saturate with sticky overflow flags in

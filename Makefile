@@ -228,8 +228,8 @@ clean:
 		$(BUILD)/metal
 
 include eco.mk
-include grade.mk
 include metal.mk
+include grade.mk
 
 FORCE:
 

@@ -1,7 +1,8 @@
-# 1 GHz grade: the late change's RTL at a 1.0 ns core clock, on the 800 MHz
-# design's outline, pins and macro places
+# 1 GHz grade, second revision: the RTL with the late change's and the
+# overflow interrupt's series at a 1.0 ns core clock, on the 800 MHz design's
+# outline, pins and macro places, with spare cells
 #
-#   make grade-source        patched copies of the RTL (build/eco/src, as eco-source)
+#   make grade-source        patched copies of the RTL (build/metal/src, as metal-source)
 #   make grade-synth         synthesis of the patched RTL at 1.0 ns (build/1ghz/synth)
 #   make grade-place         floorplan to placement repair (build/1ghz/pnr)
 #   make grade-cts           clock tree
@@ -37,7 +38,7 @@ GRADE_SETTINGS = flow/1ghz/settings.tcl
 .PHONY: grade-source grade-synth grade-place grade-cts grade-route-global grade grade-endpoints \
 	grade-endpoints-case grade-test-inputs grade-test-inputs-case
 
-grade-source: $(ECO_DESIGN)
+grade-source: $(METAL_DESIGN)
 
 grade-synth: $(GRADE_NETLIST)
 
@@ -47,11 +48,11 @@ ifndef GRADE_SUBMAKE
 
 # LVT is the default threshold and SLVT is taken where a path needs it. The
 # clock gates that the RTL instantiates keep their RVT cell.
-$(GRADE_SYNTH)/done: RTL = $(call eco_list,d["files"])
+$(GRADE_SYNTH)/done: RTL = $(call metal_list,d["files"])
 $(GRADE_SYNTH)/done: FUNC_SDC = $(GRADE_SDC)/func.sdc
 $(GRADE_SYNTH)/done: SYNTH_SDC_DIRS = constraints
 $(GRADE_SYNTH)/done: SYNTH_DONT_USE = *_ASAP7_75t_R
-$(GRADE_SYNTH)/done: $(ECO_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk grade.mk $(addprefix $(GRADE_SDC)/,func.sdc clocks.sdc) \
+$(GRADE_SYNTH)/done: $(METAL_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk grade.mk $(addprefix $(GRADE_SDC)/,func.sdc clocks.sdc) \
 		$(GRADE_SHARED_SDC) | $(SLOW_LIBS) $(MACRO_LIBS)
 	$(call synthesize,$(GRADE_SYNTH),$(SM_WIDTH),0)
 	@cat $(GRADE_SYNTH)/threshold.txt
@@ -136,7 +137,7 @@ GRADE_NAME = $(DESIGN)_1ghz
 GRADE_PERIOD_NS = 1.0
 GRADE_DESIGN = $(GRADE_DIR)/design.json
 
-$(GRADE_DESIGN): $(ECO_DESIGN)
+$(GRADE_DESIGN): $(METAL_DESIGN)
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); period = sys.argv[3]; \
 		d["clocks"] = [dict(clock, period_ns=float(period), target_ns=float(period)) for clock in d["clocks"]]; \

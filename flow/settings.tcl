@@ -72,6 +72,23 @@ set place_density 0.62
 set timing_driven 1
 set spare_cells 1
 
+# spare cells: 1.25 times the new cells of the trial ECO synthesis by master,
+# and a few general gates (Altair-MAP late change, Spare cells)
+set spare_threshold R
+set spare_channel_mix {
+  OR2x2 80 AND4x1 32 INVx1 14 BUFx4 10 AND2x2 4 AND5x1 3 AND3x1 2 OAI22x1 2
+  NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1
+}
+set spare_read_mix {
+  INVx1 13 OR2x2 4 AO221x1 3 AO32x1 3 OA332x1 3 AND2x2 2 AND4x1 2 OA211x2 2 OA21x2 2 OR3x1 2
+  NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1
+}
+set spare_channel_flops 2
+set spare_read_flops 4
+set spare_read_axi_flops 0
+set spare_logic_places {}
+set spare_logic_mix {}
+
 # scan
 set scan_chains 8
 set scan_strip_height 5.4

@@ -3,21 +3,9 @@
 
 set spare_block [ord::get_db_block]
 
-# 1.25 times the new cells of the trial ECO synthesis by master, and a few
-# general gates (Altair-MAP late change, Spare cells)
-set spare_channel_mix {
-  OR2x2 80 AND4x1 32 INVx1 14 BUFx4 10 AND2x2 4 AND5x1 3 AND3x1 2 OAI22x1 2
-  NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1
-}
-set spare_read_mix {
-  INVx1 13 OR2x2 4 AO221x1 3 AO32x1 3 OA332x1 3 AND2x2 2 AND4x1 2 OA211x2 2 OA21x2 2 OR3x1 2
-  NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1
-}
-set spare_channel_flops 2
-set spare_read_flops 4
-set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_$spare_threshold
 set spare_tie_loads 10
-set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_$spare_threshold
 set spare_pitch 0.648
 
 # masters of a mix in an interleaved order, so that any run of them holds each kind in proportion
@@ -25,7 +13,7 @@ proc spare_sequence {mix} {
   set slots {}
   foreach {base count} $mix {
     for {set index 0} {$index < $count} {incr index} {
-      lappend slots [list [expr {($index + 0.5) / $count}] ${base}_ASAP7_75t_R]
+      lappend slots [list [expr {($index + 0.5) / $count}] ${base}_ASAP7_75t_$::spare_threshold]
     }
   }
   lmap slot [lsort -real -index 0 $slots] {lindex $slot 1}
@@ -117,6 +105,7 @@ proc spare_clock_root {inst} {
 
 # chain of every flop, and the scan input each one feeds, traced from the scan inputs
 set chain_of {}
+set chain_length {}
 set next_scan_input {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$spare_block findBTerm scan_in\[$chain\]] getNet]
@@ -141,18 +130,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set net [[$inst findITerm Q] getNet]
     } else {
       dict set chain_of $inst $chain
+      dict incr chain_length $chain
       set previous $inst
       set net [[$inst findITerm QN] getNet]
     }
   }
 }
 
-# A spare flop is clocked by the core clock and joins the chain of the
-# nearest flop that a flop follows, one spare a chain so that the chains stay
-# balanced. Where the chain's clock branch differs, a lock-up latch stands
-# on each side of the spare, clocked by its launching flop's clock.
-set used_chains {}
+# A spare flop joins the chain of the nearest flop that a flop follows, one
+# spare a chain so that the chains stay balanced; once every chain has one,
+# the next spares go to the shortest chains. Where the chain's clock branch
+# differs from the spare's, a lock-up latch stands on that side of the
+# spare, clocked by its launching flop's clock.
+set spares_on_chain {}
 set spare_latches 0
+proc spares_on {chain} {
+  if {[dict exists $::spares_on_chain $chain]} {
+    return [dict get $::spares_on_chain $chain]
+  }
+  return 0
+}
+
 proc spare_lockup {launch net} {
   global spare_block lockup_master spare_latches
   lassign [spare_center [list $launch]] x y
@@ -165,14 +163,31 @@ proc spare_lockup {launch net} {
   return $out
 }
 
-proc add_spare_flop {name anchor} {
-  global spare_block spare_flop spare_tie chain_of next_scan_input used_chains
+proc add_spare_flop {name anchor {clock_net ""}} {
+  global spare_block spare_flop spare_tie chain_of chain_length next_scan_input spares_on_chain
   lassign $anchor x y
   set y [spare_row $y]
+  if {$clock_net eq ""} {
+    set clock_net [[$spare_block findBTerm clk] getNet]
+  }
+
+  # chains that may take the spare
+  set fewest [tcl::mathfunc::min {*}[lmap chain [dict keys $chain_length] {spares_on $chain}]]
+  set eligible {}
+  dict for {chain length} $chain_length {
+    if {[spares_on $chain] == $fewest} {
+      dict set eligible $chain $length
+    }
+  }
+  if {$fewest > 0} {
+    set shortest [tcl::mathfunc::min {*}[dict values $eligible]]
+    set eligible [dict filter $eligible value $shortest]
+  }
+
   set best ""
   set best_distance 0
   dict for {inst chain} $chain_of {
-    if {$chain in $used_chains || ![dict exists $next_scan_input $inst] ||
+    if {![dict exists $eligible $chain] || ![dict exists $next_scan_input $inst] ||
         ![string match SDFH* [[[[dict get $next_scan_input $inst] getInst] getMaster] getName]]} {
       continue
     }
@@ -186,7 +201,9 @@ proc add_spare_flop {name anchor} {
   if {$best eq ""} {
     flow_error "no chain left for spare flop $name"
   }
-  lappend used_chains [dict get $chain_of $best]
+  set chain [dict get $chain_of $best]
+  dict incr spares_on_chain $chain
+  dict incr chain_length $chain
   set next_input [dict get $next_scan_input $best]
   set next [$next_input getInst]
 
@@ -197,18 +214,24 @@ proc add_spare_flop {name anchor} {
   [$flop findITerm D] connect $tie_net
   $tie_net setDoNotTouch 1
   $tie setDoNotTouch 1
-  [$flop findITerm CLK] connect [[$spare_block findBTerm clk] getNet]
+  [$flop findITerm CLK] connect $clock_net
   [$flop findITerm SE] connect [[$best findITerm SE] getNet]
 
+  set root [spare_clock_root $flop]
   set scan_net [[$best findITerm QN] getNet]
-  if {[spare_clock_root $best] ne "clk"} {
+  dict set next_scan_input $best [$flop findITerm SI]
+  if {[spare_clock_root $best] ne $root} {
     set scan_net [spare_lockup $best $scan_net]
+    dict unset next_scan_input $best
   }
   [$flop findITerm SI] connect $scan_net
   set chain_net [odb::dbNet_create $spare_block ${name}_q]
   [$flop findITerm QN] connect $chain_net
-  if {[spare_clock_root $next] ne "clk"} {
+  if {[spare_clock_root $next] ne $root} {
     set chain_net [spare_lockup $flop $chain_net]
+  } else {
+    dict set chain_of $flop $chain
+    dict set next_scan_input $flop $next_input
   }
   $next_input disconnect
   $next_input connect $chain_net
@@ -312,10 +335,57 @@ add_spare_gates read_mux $anchor [spare_sequence $spare_read_mix] 6.0 1
 for {set flop 0} {$flop < $spare_read_flops} {incr flop} {
   add_spare_flop spare_read_mux_flop_$flop $anchor
 }
-set spare_gates 0
+
+# logic arrays, at the centroid of their registers
+set logic_gates 0
+set logic_flops 0
+foreach {place patterns flops} $spare_logic_places {
+  set registers {}
+  foreach inst [$spare_block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {[llength $registers] < 16} {
+    flow_error "found [llength $registers] registers of the $place spares' place"
+  }
+  set place_anchor [spare_center $registers]
+  add_spare_gates $place $place_anchor [spare_sequence $spare_logic_mix] 6.0 1
+  for {set flop 0} {$flop < $flops} {incr flop} {
+    add_spare_flop spare_${place}_flop_$flop $place_anchor
+  }
+  foreach {base count} $spare_logic_mix {
+    incr logic_gates $count
+  }
+  incr logic_flops $flops
+  puts [format "spare place %s at (%.1f, %.1f) um, %d registers" $place \
+    [microns [lindex $place_anchor 0]] [microns [lindex $place_anchor 1]] [llength $registers]]
+}
+
+# The register slave's handshake, read data and irq registers are on axi_clk,
+# so spare flops beside it stand on the divider's output too.
+set divider_net ""
+foreach inst [$spare_block getInsts] {
+  if {[string match $divider_gate [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set divider_net [[$inst findITerm GCLK] getNet]
+  }
+}
+if {$spare_read_axi_flops > 0 && $divider_net eq ""} {
+  flow_error "no divider gate matches $divider_gate"
+}
+for {set flop 0} {$flop < $spare_read_axi_flops} {incr flop} {
+  add_spare_flop spare_read_mux_axi_flop_$flop $anchor $divider_net
+}
+
+set spare_gates $logic_gates
 foreach {base count} [concat $spare_channel_mix $spare_channel_mix $spare_read_mix] {
   incr spare_gates $count
 }
-puts "spare cells: $spare_gates gates, [expr {2 * $spare_channel_flops + $spare_read_flops}] flops,\
+set spare_flops [expr {2 * $spare_channel_flops + $spare_read_flops + $spare_read_axi_flops + $logic_flops}]
+puts "spare cells: $spare_gates gates, $spare_flops flops,\
   $spare_latches lock-up latches, at the read multiplexer\
   ([format %.1f [microns [lindex $anchor 0]]], [format %.1f [microns [lindex $anchor 1]]]) um"
+puts "scan chain lengths with spares: [lmap chain [lsort -integer [dict keys $chain_length]] {dict get $chain_length $chain}]"

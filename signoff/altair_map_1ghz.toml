@@ -65,10 +65,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# lock-up latches of the scan stitch (the grade has no spare cells)
+# lock-up latches of the scan stitch and of the spare flops
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
+names = ["scan_lockup_*", "spare_lockup_*"]
 reason = "a lock-up latch holds the shift data where a chain passes from one clock branch to the next"
 
 [[allow]]

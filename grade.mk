@@ -245,7 +245,13 @@ $(GRADE_DIR)/settings.tcl: flow/settings.tcl $(GRADE_SETTINGS)
 grade-checks: grade $(GRADE_DIR)/settings.tcl
 	$(GRADE_MAKE) floorplan-check FLOORPLAN_SETTINGS=$(GRADE_DIR)/settings.tcl
 	$(MAKE) --no-print-directory GRADE_SUBMAKE=1 $(GRADE_CHECK_SETTINGS) checks-place checks-final \
-		$(GRADE_DIR)/checks/place/reset.pass
+		$(GRADE_DIR)/checks/place/reset.pass $(GRADE_DIR)/reports/routing_room.rpt
+
+# routed track use around each group of spare cells, the room that a
+# metal-only change would route in
+$(GRADE_DIR)/reports/routing_room.rpt: $(GRADE_PNR)/final.def scripts/routing_room.py
+	@mkdir -p $(@D)
+	python3 scripts/routing_room.py --def $< --report $@
 
 # whole sign-off of the grade, after its own checks; its record may be
 # written while the other designs' are compared

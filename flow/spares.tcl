@@ -126,8 +126,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       dict set next_scan_input $previous $sink
     }
     set inst [$sink getInst]
+    # A flop ahead of a lock-up latch takes no spare, since its output
+    # already feeds the latch.
     if {[string match DLL* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm Q] getNet]
+      set previous ""
     } else {
       dict set chain_of $inst $chain
       dict incr chain_length $chain

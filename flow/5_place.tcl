@@ -38,6 +38,29 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
+
+# Flops with setup slack to spare on every path take RVT, whose longer clock
+# to output leaves fewer hold misses to buffer after the tree. Spare flops
+# keep their threshold.
+if {$relaxed_flop_slack > 0} {
+  estimate_parasitics -placement
+  set relaxed 0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] ||
+        ![regexp {^(SDFH\w+_ASAP7_75t_)L$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    incr scan_flops
+    set cell [sta::db_inst_to_sta $inst]
+    set slack [tcl::mathfunc::min {*}[lmap pin {D QN} {get_property [$cell find_pin $pin] slack_max}]]
+    if {$slack > $relaxed_flop_slack} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}R]
+      incr relaxed
+    }
+  }
+  puts "flops taken to RVT: $relaxed of $scan_flops, each with more than $relaxed_flop_slack ps of setup slack"
+}
 check_placement -verbose -report_file_name $reports_dir/5_place.placement.rpt
 
 # supplies of every cell, the new ones included

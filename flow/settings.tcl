@@ -99,6 +99,7 @@ set scan_en_leaf_fanout 32
 # repair
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 0.0
+set relaxed_flop_slack 0
 
 # clock tree
 set divider_gate u_clock_gen.*

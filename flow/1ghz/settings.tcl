@@ -30,3 +30,7 @@ set spare_logic_places {
 
 # repair
 set port_buffer BUFx2_ASAP7_75t_L
+# RVT flops cost their paths about 30 ps, and placement reads the LLR output
+# stage about 50 ps better than the routed layout, so only flops with 300 ps
+# to spare are swapped
+set relaxed_flop_slack 300

@@ -679,6 +679,8 @@ def main():
     # pin that they reach, and on the new registers' outputs. Each must equal
     # the new netlist's next state in every pattern.
     given = {}
+    cell_reconnects = []
+    kept_loads = set()
     if args.cones:
         names = {}
         values = {}
@@ -711,6 +713,29 @@ def main():
                 new_cells.append((f'{args.prefix}{len(new_cells)}', master,
                                   {key: names[net] for key, net in inputs.items()}, {pin: names[name]}))
                 new_nets.add(names[name])
+            elif kind == 'cell':
+                # a gate of the old netlist with inputs moved to new nets, whose
+                # output may reach only registers with a given next state
+                cell, name = fields[1], fields[2]
+                inputs = dict(item.split('=') for item in fields[3:])
+                if cell not in old.instances or cells.get(old.instances[cell][0], {}).get('kind') != 'comb':
+                    raise ValueError(f'{args.cones}: the old netlist has no gate {cell}')
+                master, pins = old.instances[cell]
+                pin, function = next(iter(cells[master]['outputs'].items()))
+                if sorted(inputs) != sorted(cells[master]['inputs']):
+                    raise ValueError(f'{args.cones}: {cell} needs the inputs {" ".join(cells[master]["inputs"])}')
+                output = pins[pin][0]
+                for other, (other_master, other_pins) in old.instances.items():
+                    for other_pin, nets in other_pins.items():
+                        if output in nets and other != cell:
+                            if old_sim.registers.get(other) != output:
+                                raise ValueError(f'{args.cones}: {cell} drives {other}/{other_pin}, not a register')
+                            kept_loads.add(other)
+                if master not in compiled_cones:
+                    compiled_cones[master] = compile_function(function)
+                values[name] = eval(compiled_cones[master], {}, {'v': {key: values[net] for key, net in inputs.items()}}) & mask
+                names[name] = output
+                cell_reconnects.extend((cell, key, names[net]) for key, net in inputs.items() if names[net] != pins[key][0])
             elif kind == 'next':
                 register, name = fields[1], fields[2]
                 if register not in new_sim.registers:
@@ -723,11 +748,31 @@ def main():
             else:
                 raise ValueError(f'{args.cones}: unknown line {" ".join(fields)}')
 
+    if kept_loads - set(given):
+        raise ValueError(f'{args.cones}: no next state given for {" ".join(sorted(kept_loads - set(given)))}')
+
+    # a register whose next state stays on its old net keeps its D pin
     reconnect = []
     for name in changed:
         owner['name'] = name
-        reconnect.append((name, 'D', given.get(name) or grouped.get(name) or resolve(new_sim.registers[name])))
+        net = given.get(name) or grouped.get(name) or resolve(new_sim.registers[name])
+        if net != old_sim.registers[name]:
+            reconnect.append((name, 'D', net))
+    reconnect.extend(cell_reconnects)
     scan_map = dict(zip(args.scan_map.split()[0::2], args.scan_map.split()[1::2]))
+
+    # the port or clock gate that a clock net starts from, through buffers and inverters
+    def clock_root(net):
+        while net not in new.port_bits:
+            origin = new_sim.origin.get(net, '')
+            if origin.startswith(('clockgate:', 'flop:', 'latch:')):
+                return origin.split(':')[1].replace('\\', '')
+            driver = new_sim.drivers.get(net)
+            if driver is None or not new.instances[driver][0].startswith(('BUF', 'INV', 'HB')):
+                return driver
+            net = new.instances[driver][1]['A'][0]
+        return net
+
     flops = []
     for name in added:
         master, pins = new.instances[name]
@@ -739,7 +784,7 @@ def main():
         peers = sorted(other for other, (other_master, other_pins) in new.instances.items()
                        if other in old_sim.registers and other_pins.get('CLK', [None])[0] == clock)
         flops.append((name, scan_master, given.get(name) or resolve(new_sim.registers[name]), f'{args.prefix}q{added.index(name)}',
-                      peers[:4000]))
+                      peers[:4000], clock_root(clock)))
     for key in sink_changes:
         print(f'an observed point changed: {key}', file=sys.stderr)
 
@@ -760,8 +805,8 @@ def main():
     if args.patch:
         json.dump({'cells': [{'name': name, 'master': master, 'inputs': connections, 'outputs': outputs}
                              for name, master, connections, outputs in new_cells],
-                   'flops': [{'name': name, 'master': master, 'data': data, 'output': output}
-                             for name, master, data, output, peers in flops],
+                   'flops': [{'name': name, 'master': master, 'data': data, 'output': output, 'clock': clock}
+                             for name, master, data, output, peers, clock in flops],
                    'reconnect': [{'register': name, 'pin': pin, 'net': net} for name, pin, net in reconnect]},
                   open(args.patch, 'w'), indent=1)
     if args.tcl:
@@ -771,7 +816,7 @@ def main():
                 out.write(f'  {{{name} {master} {tcl_pairs(connections)} {tcl_pairs(outputs)}}}\n')
             out.write('}\n')
             out.write('set eco_flops {\n')
-            for name, master, data, output, peers in flops:
+            for name, master, data, output, peers, clock in flops:
                 out.write(f'  {{{{{name}}} {master} {{{data}}} {{{output}}} {{{" ".join("{" + p + "}" for p in peers)}}}}}\n')
             out.write('}\n')
             out.write('set eco_reconnect {\n')

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 from collections import Counter
 
 from def_reader import read_def
 
-SUFFIX = '_ASAP7_75t_R'
 
 # a spare of a wider master serves with the extra inputs on one of the used
 # nets: new pin -> spare pins
@@ -23,8 +23,9 @@ WIDER = {
 WIDER_PENALTY = 10.0
 
 
+# masters are matched by function and drive, whatever their threshold voltage
 def base(master):
-    return master[:-len(SUFFIX)] if master.endswith(SUFFIX) else master
+    return re.sub(r'_ASAP7_75t_[A-Z]+$', '', master)
 
 
 def options(master):
@@ -62,9 +63,19 @@ def main():
                 break
         else:
             short[base(cell['master'])] += 1
-    flops = sum(1 for spare in spares if spare['kind'] == 'flop')
-    if len(patch['flops']) > flops:
-        short['SDFHx1'] += len(patch['flops']) - flops
+    # a new register takes a spare flop of its own clock
+    flop_spares = [spare for spare in spares if spare['kind'] == 'flop']
+    clocks = Counter(spare.get('clock') for spare in flop_spares)
+    for flop in patch['flops']:
+        clock = flop.get('clock')
+        if clock is None:
+            continue
+        if clocks[clock] > 0:
+            clocks[clock] -= 1
+        else:
+            short[f'SDFHx1 on {clock}'] += 1
+    if len(patch['flops']) > len(flop_spares):
+        short['SDFHx1'] += len(patch['flops']) - len(flop_spares)
     if short:
         print('spares short: ' + ', '.join(f'{count} {master}' for master, count in sorted(short.items())))
         open(args.out, 'w').write(json.dumps({'short': sorted(short)}) + '\n')
@@ -101,7 +112,8 @@ def main():
                     points.append(position(inst))
             for other in new_nets.get(net, []):
                 if other.startswith('old:'):
-                    points.append(position(other[4:].replace('\\', '')))
+                    if other[4:].replace('\\', '') in components:
+                        points.append(position(other[4:].replace('\\', '')))
                 elif other != name:
                     others.append(other)
         return points, others
@@ -126,14 +138,16 @@ def main():
     # spare flops, the nearest to the settled places of the new flops, then
     # the gates settled again around them
     target = settle({})
-    flop_spares = [spare for spare in spares if spare['kind'] == 'flop']
     place = {}
     assignment = {'cells': [], 'flops': []}
     for flop in patch['flops']:
         if flop['name'] not in target:
             sys.exit(f'new flop {flop["name"]} has no placed neighbour')
         x, y = target[flop['name']]
-        best = min(flop_spares, key=lambda spare: abs(spare['x'] - x) + abs(spare['y'] - y))
+        candidates = [spare for spare in flop_spares if flop.get('clock') in (None, spare.get('clock'))]
+        if not candidates:
+            sys.exit(f'no unused spare flop on clock {flop["clock"]} for {flop["name"]}')
+        best = min(candidates, key=lambda spare: abs(spare['x'] - x) + abs(spare['y'] - y))
         flop_spares.remove(best)
         place[flop['name']] = (best['x'], best['y'])
         assignment['flops'].append({'flop': flop['name'], 'spare': best['name'], 'data': flop['data'],

@@ -24,6 +24,24 @@ def main():
     tie_nets = {net for net, pins in nets.items()
                 if any(components.get(inst, ('',))[0].startswith('TIE') for inst, _ in pins)}
 
+    # The port or clock gate that a clock net starts from, through buffers and
+    # inverters. The tree's buffers are missing from the components read, so
+    # the trace goes by pins alone.
+    def clock_root(net):
+        while net is not None:
+            pins = nets.get(net, [])
+            port = [pin for inst, pin in pins if inst == 'PIN']
+            if port:
+                return port[0]
+            driver = [(inst, pin) for inst, pin in pins if pin in OUTPUTS + ('GCLK',)]
+            if not driver:
+                return None
+            inst, pin = driver[0]
+            if pin != 'Y' or (inst, 'A') not in pin_net:
+                return inst
+            net = pin_net[(inst, 'A')]
+        return None
+
     spares = []
     for name, (master, x, y, orient) in sorted(components.items()):
         if not name.startswith('spare_') or master.startswith('TIE') or 'lockup' in name:
@@ -39,12 +57,14 @@ def main():
         if not used:
             spares.append({'name': name, 'master': master, 'kind': kind, 'group': group,
                            'x': x / units, 'y': y / units, 'orient': orient})
+            if kind == 'flop':
+                spares[-1]['clock'] = clock_root(pin_net.get((name, 'CLK')))
 
     json.dump(spares, open(args.json, 'w'), indent=1)
 
     count = defaultdict(Counter)
     for spare in spares:
-        count[spare['group']][spare['master'].replace('_ASAP7_75t_R', '')] += 1
+        count[spare['group']][re.sub(r'_ASAP7_75t_[A-Z]+$', '', spare['master'])] += 1
     for group in sorted(count):
         mix = ', '.join(f'{number} {master}' for master, number in sorted(count[group].items()))
         print(f'{group}: {sum(count[group].values())} unused ({mix})')

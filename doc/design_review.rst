@@ -425,4 +425,8 @@ reviewed before the change, and one finding changed the interrupt's rule.
        grade stands spare flops on ``axi_clk`` beside the register slave.
      - Sign-off setup at SS on the new registers' paths of the metal-only
        layout, run r17: ``INT_ENABLE`` bit 2 +398.4 ps, ``INT_STATUS`` bit 2
-       +34.5 ps, ``irq`` +12.6 ps.
+       +34.5 ps, ``irq`` +12.6 ps; and of the grade's second revision, run
+       g08: +473.5, +202.7 and +171.7 ps. The second revision's two
+       ``axi_clk`` spare flops beside the register slave are clocked from
+       the divider (clock report, 115 ``axi_clk`` registers) and chained
+       with lock-up latches (floorplan check), run g08.

@@ -187,6 +187,57 @@ Global route put the track-0 channel at 98% of its capacity with or without
 spares, though its rows are only about 40% full, so the spares of track 0
 stand in the free rows at the channel's two ends rather than inside it.
 
+The plan is given in ``flow/settings.tcl`` (mix, flavour, flops and places)
+and placed by ``flow/spares.tcl``.
+
+Spares of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's second revision places its own spares, in LVT like the logic
+that they would join, by the same script with the plan in
+``flow/1ghz/settings.tcl``.
+The evidence for the mix is the two changes taken so far as metal-only or
+spare-cell fixes.
+The late change's cones set the histogram channels' mix, as above.
+The overflow interrupt took 15 gates beside the read multiplexer, six of
+them AND2 of which the 800 MHz part had only two, so five AND4 gates stood
+in for them.
+The read multiplexer's group therefore adds 1.25 times the interrupt's
+cones to the 800 MHz group.
+The ACS arrays and the LLR tree have no change on record, so their groups
+take the masters that the grade's synthesis uses most, in proportion
+(inverters, AO32, full adders, majority, AND, OR and AO gates).
+
+======================================  =====  =====  ============================================
+place                                   gates  flops  mix
+======================================  =====  =====  ============================================
+track 0 histogram channel, both ends    154    1      as the 800 MHz part
+track 1 histogram channel, three        154    1      as the 800 MHz part
+clusters beside its counting registers
+register slave's read multiplexer       66     2 on   13 INVx1, 10 AND2x2, 7 OR2x2, 5 AO221x1,
+                                               core,  5 OA332x1, 4 NOR2x1, 4 OR3x1, 3 AO32x1,
+                                               2 on   3 AOI21x1, 2 each of AND4x1, OA211x2,
+                                               AXI    OA21x2, OAI22x1 and NAND2x1, OAI21x1,
+                                                      XOR2x2
+forward ACS array, at its registers     30     1      6 INVx1, 4 AO32x1, 3 FAx1, 2 each of MAJx2,
+                                                      OR2x2, AND2x2, AO221x1, AO21x1 and NOR2x1,
+                                                      OAI22x1, NAND2x1, XOR2x2, OA21x2, AOI21x1
+backward ACS array, at its registers    30     1      the same
+LLR tree, at its quarter and group      30     2      the same
+maximum registers
+======================================  =====  =====  ============================================
+
+The eight core clock flops stand one on each scan chain.
+The register slave's handshake, read data and ``irq`` registers are on
+``axi_clk``, so two more spare flops there take the divider's output as
+their clock and join the two shortest chains, with lock-up latches where
+the chain's clock branch changes (DR-24).
+In all there are 464 spare gates, 10 spare flops, 18 lock-up latches and
+one tie cell for every ten gates and every flop, and the chains stay within
+one flop of each other (871 or 870).
+The cost and the routing room at each place are given in the grade's
+description (`Altair-MAP 1 GHz grade`, Spare cells).
+
 Ports
 -----
 

@@ -184,6 +184,14 @@ pattern; with the write select's two nets swapped it fails in 2,006
 patterns (``make metal-cases``).
 A quarter of the patterns hold the read and write addresses at the
 interrupt registers' words and beside them, so that their decodes are seen.
+Where a register's D net has wires on the held layers, a ``cell`` line can
+give a gate of the start layout new inputs instead, provided that every
+load of that gate is a register with a given next state.
+A new register takes an unused spare flop on its own clock, traced from the
+flop's clock pin to the port or the divider, and the check of spare supply
+fails where none is left.
+The 1 GHz grade's spare trial uses both (`Altair-MAP 1 GHz grade`, Spare
+trial).
 An earlier ``axi_rdata[2]`` cone gated the new terms with the engine's read
 condition alone, without the register map's region; it passed the check on
 the interrupt words alone and failed sign-off's equivalence, and with

@@ -22,9 +22,11 @@ checked it.
     axi_scan_clk worst setup slack   4835.7 ps
     slow  setup    101.4 ps, tns       0.0 ps, hold     11.8 ps, tns       0.0 ps
     fast  setup    311.8 ps, tns       0.0 ps, hold     -7.1 ps, tns     -19.7 ps
-    [INFO GRT-9011] Tightest area (123.1, 37.6) (125.4, 39.9) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 No setup endpoint fails at placement.
+The router's estimate after placement put the tightest area, (123.1, 37.6)
+to (125.4, 39.9) um, at 99% of what detailed routing can fill, and no part
+of the die above 100%.
 Slack is at the slow corner on ideal clocks, with the 35 ps and 70 ps setup
 uncertainty and the 5% derates.
 The 38 hold misses at the fast corner are the AXI write registers behind

@@ -281,3 +281,73 @@ A record of each run stands beside this table.
      - 0
      - 5,834 um2
      - `r16 to r18 release 1.2 <r16_r17_release_1_2.rst>`_
+   * - g04
+     - e08051d
+     - 1 GHz grade, second revision, routed; floorplan check failed on a scan chain fork
+     - +82.1 / in the func worst slack
+     - 0
+     - +13.2
+     - 0
+     - not run
+     - 6,177 um2
+     - `g04 to g09 the 1 GHz grade's second revision <g04_grade_second_revision.rst>`_
+   * - g05
+     - f26f29d, and e08051d with no spares or no array groups
+     - 1 GHz grade, routed, sign-off slack, size and power; spares' cost
+     - +94.3 (+95.5 no spares, +86.7 no array groups)
+     - 0
+     - +15.3 (+12.4, +13.1)
+     - 0
+     - not run
+     - 6,166 (6,150, 6,163) um2
+     - `g04 to g09 the 1 GHz grade's second revision <g04_grade_second_revision.rst>`_
+   * - g06
+     - f26f29d with RVT scan flops
+     - 1 GHz grade, routed, sign-off slack, size and power; not kept
+     - +63.9
+     - 0
+     - +15.2
+     - 0
+     - not run
+     - 5,938 um2
+     - `g04 to g09 the 1 GHz grade's second revision <g04_grade_second_revision.rst>`_
+   * - g07
+     - f26f29d with RVT flops above 150 ps of slack
+     - 1 GHz grade, routed, sign-off slack, size and power; not kept
+     - +50.5
+     - 0
+     - +15.5
+     - 0
+     - not run
+     - 5,918 um2
+     - `g04 to g09 the 1 GHz grade's second revision <g04_grade_second_revision.rst>`_
+   * - g08
+     - 50e6d09
+     - 1 GHz grade, second revision, whole sign-off, SIGNOFF PASS, record row written
+     - +102.4 / in the func worst slack
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 5,997 um2
+     - `g04 to g09 the 1 GHz grade's second revision <g04_grade_second_revision.rst>`_
+   * - g09
+     - 0adcab4
+     - 1 GHz grade, first revision, placement
+     - +101.4
+     - 0
+     - not timed
+     - 
+     - 
+     - 
+     - `g04 to g09 the 1 GHz grade's second revision <g04_grade_second_revision.rst>`_
+   * - t01
+     - 34df07f on g08's layout
+     - spare trial, routed on M2 to M5, outside sign-off
+     - +90.3 (flow), new paths +312.1
+     - 0
+     - +41.5 on the new paths (flow)
+     - 0
+     - 0 wiring faults
+     - 
+     - `t01 spare trial <t01_spare_trial.rst>`_

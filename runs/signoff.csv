@@ -17,18 +17,18 @@ altair_map,wire_length_um,240635
 altair_map_1ghz,bench_pairs_per_64_cycles,48
 altair_map_1ghz,bench_workload_end_ns,11056
 altair_map_1ghz,bench_workload_start_ns,786
-altair_map_1ghz,cell_area_um2,6106.42
+altair_map_1ghz,cell_area_um2,5997.07
 altair_map_1ghz,core_area_um2,18321.8
 altair_map_1ghz,die_area_um2,18923.7
 altair_map_1ghz,excepted_endpoints,0
 altair_map_1ghz,exceptions,4
-altair_map_1ghz,hold_slack_ns,0.014431
+altair_map_1ghz,hold_slack_ns,0.017203
 altair_map_1ghz,period_ns,1
-altair_map_1ghz,power_mw,98.4095
-altair_map_1ghz,setup_slack_ns,0.101577
-altair_map_1ghz,synth_cells,33691
-altair_map_1ghz,timed_endpoints,29685
-altair_map_1ghz,wire_length_um,256025
+altair_map_1ghz,power_mw,98.0369
+altair_map_1ghz,setup_slack_ns,0.102355
+altair_map_1ghz,synth_cells,33696
+altair_map_1ghz,timed_endpoints,29749
+altair_map_1ghz,wire_length_um,249378
 altair_map_eco,bench_pairs_per_64_cycles,48
 altair_map_eco,bench_workload_end_ns,13820
 altair_map_eco,bench_workload_start_ns,983

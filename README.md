@@ -35,7 +35,13 @@ Run r18 signed off the interrupt again with its new record row compared.
   800 MHz part as a metal-only change of the late change's routed layout,
   `altair_map_metal_eco`: 15 spare gates and 2 spare flops rewired, wires
   changed on M1 to M5 and V1 to V4 alone (`doc/metal_eco.rst`).
-  The 1 GHz grade lacks the interrupt until its second revision.
+- Release 1.3 is the 1 GHz grade's second revision, a base-layer revision:
+  its RTL takes both patch series, so it has the interrupt, and its layout
+  has 464 spare gates and 10 spare flops for later metal-only fixes, two of
+  them on `axi_clk` beside the register slave (`doc/grade_1ghz.rst`).
+  The first revision builds from commit 0adcab4 with
+  `git worktree add ../altair_map_1ghz_rev1 0adcab4` and
+  `make -C ../altair_map_1ghz_rev1 signoff-grade`.
 
 Tags may not carry over, so the commits are written here.
 
@@ -44,28 +50,29 @@ Tags may not carry over, so the commits are written here.
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted
 parasitics.
 Closed-design figures are from run r10 (commit 3687979), late-change
-figures from run r11 (commit a0fe159 on r10's layout), the grade's from
-run r14 (commit 7d29cc6), and the metal-only change's from run r17 (commit
-3ea39e7, on the late change's layout as r17 rebuilt it).
+figures from run r11 (commit a0fe159 on r10's layout), the metal-only
+change's from run r17 (commit 3ea39e7, on the late change's layout as r17
+rebuilt it), and the grade's second revision's from run g08 (commit
+50e6d09).
 Runs r12 to r17 rebuilt the designs from clean checkouts and gave the same
 figures for the designs that each had before.
 
-| target (specification) | limit | closed design (r10) | late change (r11) | metal-only interrupt (r17) | 1 GHz grade (r14) |
+| target (specification) | limit | closed design (r10) | late change (r11) | metal-only interrupt (r17) | 1 GHz grade, second revision (g08) |
 |---|---|---|---|---|---|
-| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +12.6 ps (func, SS, at `irq`) | +101.6 ps (func, SS) |
+| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +12.6 ps (func, SS, at `irq`) | +102.4 ps (func, SS) |
 | AXI clock (core divided by 2), setup | 2.5 ns (grade 2.0 ns), slack >= 0 | in the func worst slack | in the func worst slack | in the func worst slack | in the func worst slack |
-| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.0 ps func, +13.9 ps shift (FF) | +14.8 ps func, +14.4 ps shift (FF) |
-| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,699 ps setup (SS) |
+| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.0 ps func, +13.9 ps shift (FF) | +17.2 ps func, +17.2 ps shift (FF) |
+| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,736 ps setup (SS) |
 | AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met | met | met |
-| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 268.7 ps, 250.6 ps (SS) | 255.7 ps, 241.5 ps (SS) |
-| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 33.0 ps, 8.9 ps (SS) | 34.8 ps, 6.8 ps (SS) |
-| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | +1.3 / +2.6 / +2.4 ps | -2.6 / -2.3 / -2.9 ps |
+| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 268.7 ps, 250.6 ps (SS) | 270.0 ps, 248.8 ps (SS) |
+| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 33.0 ps, 8.9 ps (SS) | 37.4 ps, 5.3 ps (SS) |
+| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | +1.3 / +2.6 / +2.4 ps | +1.3 / +1.1 / -0.1 ps |
 | throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 | 48 | 48 at 1.0 ns (750 M pairs/s) |
-| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,661 after synthesis of both series, 38,240 placed (none added) | 33,691 after synthesis, 41,931 placed |
-| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.6%, 6,957 registers | 92.7% of 6,955 |
+| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,661 after synthesis of both series, 38,240 placed (none added) | 33,696 after synthesis of both series, 40,408 placed, 464 spare gates and 10 spare flops among them |
+| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.6%, 6,957 registers | 92.6% of 6,967 |
 | outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged | unchanged, abstract equal to the late change's pin for pin | unchanged, 47.8%, abstract equal pin for pin |
-| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | 1.1% (spares keep their RVT) | LVT logic, SLVT 1.0% |
-| workload power at TT | | 81.6 mW | 81.6 mW | 81.6 mW | 98.4 mW |
+| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | 1.1% (spares keep their RVT) | LVT logic and spares, 4,408 RVT flops, SLVT 1.5% |
+| workload power at TT | | 81.6 mW | 81.6 mW | 81.6 mW | 98.0 mW |
 | static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.50% VDD, 1.65% VSS |
 | signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged | M1 to M5 and V1 to V4 changed, V5 to M9 unchanged | M2 to M7 routed, M1 pin access |
 | DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
@@ -83,9 +90,12 @@ Runs and their records are in `runs/`.
 The grade met 1.0 ns with LVT as the logic's default threshold alone (run
 g01 placed every endpoint group above +100 ps), so no RTL change and none of
 the later levers were needed.
-It carries 5,840 hold buffers, four times the 800 MHz design's, because its
-LVT flops leave more paths short of hold at FF; RVT scan flops (run g03)
-would halve them for 33 ps of setup margin and were not kept.
+Its second revision's spares cost no measurable setup (+94.3 ps with them,
++95.5 ps without, run g05).
+Flops with more than 300 ps of setup slack after placement take RVT, which
+cuts the hold buffers from 5,967 to 3,713 with no loss of setup (run g08);
+RVT on every scan flop cost 30 ps (run g06).
+The first revision's figures (run r14) are in `doc/grade_1ghz.rst`.
 
 ## What changed since the first sign-off
 
@@ -109,6 +119,13 @@ would halve them for 33 ps of setup margin and were not kept.
 - Release 1.2: the overflow interrupt, also set by an event that wins over a
   clear of its flag (DR-23), as a metal-only change whose new bits take the
   write decode of bits 1:0 (DR-24).
+- Release 1.3: the 1 GHz grade's second revision, with both series, spare
+  cells beside the histogram channels, the read multiplexer, the ACS arrays
+  and the LLR tree, spare flops on `axi_clk` beside the register slave
+  (DR-24), and RVT flops where a path has slack to spare. A trial change
+  (one more `INT_ENABLE` bit), taken on its routed layout by the
+  interrupt's method and kept out of the release, found every spare within
+  42 um and routed on M2 to M5 alone (run t01).
 
 `doc/design_review.rst` lists each finding with what covers it.
 
@@ -124,8 +141,9 @@ netlist, and runs the overflow interrupt's bench, the synthesis of its RTL
 with the proof and the mutants of its RTL lines.
 `make signoff` builds the closed design to GDS and signs it off, takes the
 late change on that layout (`eco.mk`, patch series in `eco/`) and signs it
-off with `signoff/altair_map_eco.toml`, builds the 1 GHz grade
-(`grade.mk`, in `build/1ghz`) and signs it off with
+off with `signoff/altair_map_eco.toml`, builds the 1 GHz grade's second
+revision from the RTL with both series (`grade.mk`, in `build/1ghz`) and
+signs it off with
 `signoff/altair_map_1ghz.toml`, and wires the overflow interrupt on the late
 change's layout (`metal.mk`, patch series in `eco/metal/`, in
 `build/metal`) and signs it off with `signoff/altair_map_metal_eco.toml`,
@@ -158,22 +176,24 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
   the write of 1 and by the nearest reachable cycle, not by a test of its own.
 - Outside its directed cases the bench allows `INT_STATUS` bit 2 and `irq`
   whenever a set may hold a counter at full scale.
-- The 1 GHz grade lacks the overflow interrupt until its second revision.
+- The grade's spare trial (run t01) needed 0.3 um of old shapes cleared
+  where a branch joins a held net, and its check of given next states sees
+  the new bit read back in only 21 of 8,192 patterns (the proof covers it).
 
 - The late change costs 49 ps of setup on the saturating increment (+40.9 ps
   left), and 64 of its 239 new gates went into free room next to their
   targets rather than onto spares, mostly in track 0's channel, whose spares
   stand at its ends because the channel's routing is at 98%.
-- One mutant survives in all four designs, argued equivalent in
+- One mutant survives in every design, argued equivalent in
   `doc/verification.rst`.
 - The timing models relate the AXI ports to every core clock edge, so a top
   needs the delivered AXI constraints for the bridge's second cycle
   (`doc/handoff.rst`). With them, a stand-in bridge register at the pins
   with no wire misses hold by 4.4 ps at FF on the 800 MHz designs, and by
-  20.5 to 30.3 ps at every corner on the grade, by its own hold time, which
+  14.8 to 17.5 ps at every corner on the grade, by its own hold time, which
   the block's 0 ps minimum output budget leaves to the top.
-- The grade carries 5,840 hold buffers, 14% of its cells, because its LVT
-  flops leave 4,323 endpoints short of hold at FF after the tree (run g03).
+- The grade carries 3,713 hold buffers, 9% of its cells, because its LVT
+  flops leave paths short of hold at FF after the tree (run g08).
 - The sign-off DRC deck samples 41 of the die's 204 windows, as the command
   draws them.
 - The project's four-state reset check, like the simulator, takes a change of

@@ -235,8 +235,45 @@ the chain's clock branch changes (DR-24).
 In all there are 464 spare gates, 10 spare flops, 18 lock-up latches and
 one tie cell for every ten gates and every flop, and the chains stay within
 one flop of each other (871 or 870).
-The cost and the routing room at each place are given in the grade's
-description (`Altair-MAP 1 GHz grade`, Spare cells).
+
+The spares cost no measurable setup.
+Without them the same RTL and settings gave +95.5 ps, and with them +94.3 ps
+(run g05), while a change of two scan nets alone moved the worst slack by
+12 ps (run g04).
+
+=======================================  ==============  ==============
+figure (sign-off, routed, LVT flops)     without spares  with spares
+=======================================  ==============  ==============
+setup slack, func, SS                    +95.5 ps        +94.3 ps
+hold slack, FF                           +12.4 ps        +15.3 ps
+cells placed and routed                  42,657          42,655
+hold buffers                             6,398           5,967
+global route overflow, first / final     6,880 / 12      6,871 / 14
+workload power at TT                     98.41 mW        98.43 mW
+=======================================  ==============  ==============
+
+The routing room at each place is read from the routed layout by
+``scripts/routing_room.py`` (``make grade-checks``), as the share of the
+tracks within 5 um of each group that wires take, run g08.
+
+=========================  ======  ======  ======  ======  ======
+group                      M2      M3      M4      M5      M2-M5
+=========================  ======  ======  ======  ======  ======
+track 0, south end         15%     7%      7%      13%     11%
+track 0, north end         21%     15%     12%     16%     16%
+track 1, south             21%     33%     24%     49%     31%
+track 1, middle            21%     34%     21%     49%     31%
+track 1, north             18%     30%     25%     45%     29%
+read multiplexer           19%     12%     10%     14%     14%
+forward ACS array          28%     27%     32%     25%     28%
+backward ACS array         26%     25%     30%     31%     28%
+LLR tree                   28%     30%     29%     32%     30%
+=========================  ======  ======  ======  ======  ======
+
+Track 0's channel is the tightest routing of the block, so its spares stand
+at the channel's ends, where M2 to M5 are the least used.
+Track 1's groups stand inside their channel beside the counting registers,
+where M5 carries the macros' pin escapes and is about half full.
 
 Ports
 -----

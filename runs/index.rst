@@ -351,3 +351,13 @@ A record of each run stands beside this table.
      - 0 wiring faults
      - 
      - `t01 spare trial <t01_spare_trial.rst>`_
+   * - r19
+     - 8dd4fca
+     - release 1.3 sign-off of four designs, SIGNOFF PASS four times, records compared
+     - +90.2 / +40.9 / +12.6 / +102.4 (closed / late change / interrupt / grade)
+     - 0
+     - +13.9 / +14.1 / +13.9 / +17.2
+     - 0
+     - 0
+     - 5,828 / 5,834 / 5,834 / 5,997 um2
+     - `r19 release 1.3 <r19_release_1_3.rst>`_

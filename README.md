@@ -11,12 +11,12 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
 **Status: signed off, closed design, late change, overflow interrupt (metal-only
-change) and 1 GHz grade, release 1.2.**
-`make signoff` from a clean checkout of commit 3ea39e7 (run r17)
+change) and the 1 GHz grade's second revision, release 1.3.**
+`make signoff` from a clean checkout of commit 8dd4fca (run r19)
 ended with `SIGNOFF PASS altair_map`, `SIGNOFF PASS altair_map_eco`,
-`SIGNOFF PASS altair_map_metal_eco` and `SIGNOFF PASS altair_map_1ghz`, and
-the project's own checks and the hand-off views' checks passed on all four.
-Run r18 signed off the interrupt again with its new record row compared.
+`SIGNOFF PASS altair_map_metal_eco` and `SIGNOFF PASS altair_map_1ghz`, with
+every record compared, and the project's own checks and the hand-off views'
+checks passed on all four.
 
 - The closed design is tagged `closed-1.0` (commit 3687979, run r10).
 - The late change, counters that saturate with sticky overflow flags in
@@ -54,8 +54,8 @@ figures from run r11 (commit a0fe159 on r10's layout), the metal-only
 change's from run r17 (commit 3ea39e7, on the late change's layout as r17
 rebuilt it), and the grade's second revision's from run g08 (commit
 50e6d09).
-Runs r12 to r17 rebuilt the designs from clean checkouts and gave the same
-figures for the designs that each had before.
+Runs r12 to r19 rebuilt the designs from clean checkouts and gave the same
+figures for the designs that each had before; r19 repeated g08's.
 
 | target (specification) | limit | closed design (r10) | late change (r11) | metal-only interrupt (r17) | 1 GHz grade, second revision (g08) |
 |---|---|---|---|---|---|
@@ -147,8 +147,8 @@ signs it off with
 `signoff/altair_map_1ghz.toml`, and wires the overflow interrupt on the late
 change's layout (`metal.mk`, patch series in `eco/metal/`, in
 `build/metal`) and signs it off with `signoff/altair_map_metal_eco.toml`,
-each with its hand-off views and the project's own checks, in about 58
-minutes on 8 threads (run r17).
+each with its hand-off views and the project's own checks, in about 51
+minutes on 8 threads (run r19).
 The hand-off views land in `build/views`, `build/eco/views`,
 `build/metal/views` and `build/1ghz/views` (`doc/handoff.rst`): the
 abstract, the netlist, parasitics

@@ -35,7 +35,8 @@ checks passed on all four.
   800 MHz part as a metal-only change of the late change's routed layout,
   `altair_map_metal_eco`: 15 spare gates and 2 spare flops rewired, wires
   changed on M1 to M5 and V1 to V4 alone (`doc/metal_eco.rst`).
-- Release 1.3 is the 1 GHz grade's second revision, a base-layer revision:
+- Release 1.3 (tag `v1.3`, commit 88005d9, which records run r19) is the
+  1 GHz grade's second revision, a base-layer revision:
   its RTL takes both patch series, so it has the interrupt, and its layout
   has 464 spare gates and 10 spare flops for later metal-only fixes, two of
   them on `axi_clk` beside the register slave (`doc/grade_1ghz.rst`).

@@ -230,6 +230,7 @@ clean:
 include eco.mk
 include metal.mk
 include grade.mk
+include lp.mk
 
 FORCE:
 

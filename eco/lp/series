@@ -1,0 +1,1 @@
+0001-lp-rtl.patch

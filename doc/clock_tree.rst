@@ -177,6 +177,12 @@ skew               latest minus earliest arrival over all sinks of the clock
 pin                late rise arrival of ``axi_clk_out`` at its port
 difference         pin minus the mean arrival of the ``axi_clk`` registers
 gate delay         arrival at a gate's output minus that at its clock input
+macro pin          late and early rise arrival at each clock pin of a macro, as
+                   its library marks them, the write clock pin included
+launch, capture    macro pin arrival minus that of each register of its clock
+                   in the fan-in of the inputs that the pin checks (launch) or
+                   in the fan-out of the outputs that it drives (capture)
+macro pin skew     latest minus earliest arrival over the clock pins of one macro
 =================  ================================================================
 
 The report fails at a corner where an insertion delay exceeds 350 ps for
@@ -184,6 +190,11 @@ The report fails at a corner where an insertion delay exceeds 350 ps for
 the skew of the ``axi_clk`` registers with the ``axi_clk_out`` pin counted as
 one more sink exceeds 80 ps, where a clock reaches no register or has no
 limit, and where the forwarded clock has no arrival at a port of its own.
+It also fails where the macro pin skew of a two-port macro exceeds 10 ps,
+where a launch or capture figure exceeds 80 ps in size, and where a macro
+clock pin takes no clock or has no register of its clock on its paths.
+The write clock pin of a register file has timing checks alone, so it is no
+register clock to the timer and appears only in the macro figures.
 It lists the divider's delay, the worst gate delay of each clock and any
 gate that takes no clock.
 Because the skew compares late arrivals only, it leaves out the spread of

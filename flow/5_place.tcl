@@ -8,6 +8,34 @@ if {$spare_cells} {
 set block [ord::get_db_block]
 set failures {}
 
+# A gate that clocks a macro alone stands in the strip beside the macro's
+# clock pins, so that its clock wire to the pin is a few um long. The gates
+# are then held in place and keep their size, so that the two gates of a
+# macro stay alike.
+set macro_gates [macro_clock_gates]
+if {[dict size $macro_gates] > 0} {
+  dict for {gate pins} $macro_gates {
+    set pin_box [[lindex $pins 0] getBBox]
+    set macro_box [[[lindex $pins 0] getInst] getBBox]
+    set side [expr {[$pin_box xCenter] < [$macro_box xCenter] ? -1 : 1}]
+    set width [[$gate getMaster] getWidth]
+    set x [expr {[$pin_box xCenter] + $side * ([dbu $macro_halo] + $width / 2) - $width / 2}]
+    $gate setLocation $x [$pin_box yCenter]
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+  set farthest 0.0
+  dict for {gate pins} $macro_gates {
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    set pin_box [[lindex $pins 0] getBBox]
+    set gate_box [$gate getBBox]
+    set farthest [expr {max($farthest, [microns [expr {abs([$gate_box xCenter] - [$pin_box xCenter]) + \
+      abs([$gate_box yCenter] - [$pin_box yCenter])}]])}]
+  }
+  puts [format "macro clock gates: %d beside their pins, the farthest %.2f um away" [dict size $macro_gates] $farthest]
+}
+
 # repair
 buffer_ports -buffer_cell $port_buffer
 repair_tie_fanout

@@ -62,6 +62,18 @@ proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }
 
+# a macro, or a gate that clocks macros alone; placement holds these gates,
+# and the tree frees them to take their clock and size
+set macro_gates [macro_clock_gates]
+foreach gate [dict keys $macro_gates] {
+  $gate setDoNotTouch 0
+  $gate setPlacementStatus PLACED
+}
+
+proc is_macro_sink {inst} {
+  expr {[[$inst getMaster] isBlock] || [dict exists $::macro_gates $inst]}
+}
+
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -105,7 +117,7 @@ set divider ""
 set core_gates {}
 foreach iterm [loads $root_net] {
   set inst [$iterm getInst]
-  if {![is_gate $inst]} {
+  if {![is_gate $inst] || [dict exists $macro_gates $inst]} {
     continue
   }
   if {[string match $divider_gate [$inst getName]]} {
@@ -161,8 +173,13 @@ foreach net $clock_nets {
     }
   }
 }
+foreach gate [dict keys $macro_gates] {
+  set iterm [$gate findITerm CLK]
+  lappend macro_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
 puts "clock gates: [llength $core_gates] on core_clk, [llength $axi_gates] on axi_clk and the divider,\
-  macro clock pins: [llength $macro_pins]"
+  [dict size $macro_gates] on macro clock pins, macro clock pins: [llength $macro_pins]"
 
 proc registers_behind {net} {
   set found {}
@@ -427,7 +444,7 @@ proc tree_of {net} {
       if {[regexp {^BUF} [[$inst getMaster] getName]]} {
         lappend pending [output_net $inst]
       } else {
-        set leaf [expr {$leaf || ![[$inst getMaster] isBlock]}]
+        set leaf [expr {$leaf || ![is_macro_sink $inst]}]
         lappend sinks $iterm
       }
     }
@@ -440,7 +457,10 @@ proc tree_of {net} {
 
 # Each macro gets a leaf of its own beside its clock pins, fed from the net that
 # feeds the nearest register leaf of the branch that took its former clock. Its
-# two clock pins weigh as much as 40 registers, hence the large leaf.
+# two clock pins weigh as much as 40 registers, hence the large leaf. A macro
+# behind gates of its own takes them in place of the leaf, one level further
+# up, since a gate is slower than a leaf buffer; the gates' size then sets
+# the macro's arrival below.
 set branch_of_net {}
 foreach gate [concat $core_gates $axi_gates] {
   dict set branch_of_net [output_net $gate] [output_net $gate]
@@ -449,6 +469,10 @@ set macro_leaves {}
 foreach pair $macro_pins {
   lassign $pair iterm old_net
   set macro [$iterm getInst]
+  set gated [dict exists $macro_gates $macro]
+  if {$gated} {
+    set macro [[lindex [dict get $macro_gates $macro] 0] getInst]
+  }
   if {[dict exists $macro_leaves $macro]} {
     $iterm connect [dict get $macro_leaves $macro]
     continue
@@ -478,7 +502,14 @@ foreach pair $macro_pins {
   }
   set model [driver $best]
   set feed [[clock_input $model] getNet]
-  set leaf [buffer $macro_leaf_buffer clock_leaf_[llength [dict keys $macro_leaves]] [list $x $y] $feed]
+  if {$gated} {
+    if {$feed ne $branch} {
+      set feed [[clock_input [driver $feed]] getNet]
+    }
+    set leaf $feed
+  } else {
+    set leaf [buffer $macro_leaf_buffer clock_leaf_[llength [dict keys $macro_leaves]] [list $x $y] $feed]
+  }
   $iterm connect $leaf
   dict set macro_leaves $macro $leaf
   puts [format "%s on %s beside %s, %.1f um away" [$macro getName] [$leaf getName] [$model getName] $best_distance]
@@ -498,7 +529,7 @@ proc branch_arrivals {nets} {
       set arrival [get_property $pin arrival_max_rise]
       set low [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]
-      if {![[[$iterm getInst] getMaster] isBlock]} {
+      if {![is_macro_sink [$iterm getInst]]} {
         set sum [expr {$sum + $arrival}]
         incr count
       }
@@ -554,21 +585,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # A delay buffer moves a branch by about 20 ps, so the last one of each branch
 # then takes the size and threshold voltage, of those listed, that brings it
 # nearest its target. The measure gives each name its figure and its target.
-proc trim {cells measure} {
+proc trim {cells measure {masters ""}} {
+  if {$masters eq ""} {
+    set masters $::balance_trim_buffers
+  }
   set trials {}
-  foreach master $::balance_trim_buffers {
-    dict for {name cell} $cells {
-      $cell swapMaster [[ord::get_db] findMaster $master]
+  foreach master $masters {
+    dict for {name group} $cells {
+      foreach cell $group {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
     }
     settle
     set figures [{*}$measure]
-    dict for {name cell} $cells {
+    dict for {name group} $cells {
       lassign [dict get $figures $name] value target
       dict lappend trials $name [list [expr {abs($value - $target)}] $master]
     }
   }
-  dict for {name cell} $cells {
-    $cell swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 [dict get $trials $name]] 0 1]]
+  dict for {name group} $cells {
+    foreach cell $group {
+      $cell swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 [dict get $trials $name]] 0 1]]
+    }
   }
   settle
 }
@@ -593,6 +631,40 @@ dict for {net figures} [branch_arrivals $tree_nets] {
   puts [format "branch %-28s mean %6.1f  min %6.1f  max %6.1f  %5d registers" $net {*}$figures]
 }
 puts "balance buffers: $balance_count, target $latest"
+
+# The gates of each gated macro take, of the sizes listed, the one that brings
+# the macro's clock pins nearest the registers' mean arrival. Both gates of a
+# macro always share one master.
+proc macro_pin_arrivals {} {
+  set target [lindex [dict get [branch_arrivals $::tree_nets] $::latest] 0]
+  set result {}
+  dict for {gate pins} $::macro_gates {
+    foreach iterm $pins {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      dict lappend result [[$iterm getInst] getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  dict map {macro arrivals} $result {
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $target
+  }
+}
+
+if {[dict size $macro_gates] > 0} {
+  set gate_groups {}
+  dict for {gate pins} $macro_gates {
+    dict lappend gate_groups [[[lindex $pins 0] getInst] getName] $gate
+  }
+  trim $gate_groups macro_pin_arrivals $macro_gate_masters
+  dict for {macro figures} [macro_pin_arrivals] {
+    lassign $figures arrival target
+    set masters [lsort -unique [lmap gate [dict get $gate_groups $macro] {[$gate getMaster] getName}]]
+    puts [format "macro %-48s clock pins %6.1f, registers %6.1f, gates %s" $macro $arrival $target $masters]
+  }
+  foreach gate [dict keys $macro_gates] {
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+  }
+}
 
 # The forwarded clock must reach its pin with the mean axi_clk register, since
 # the bridge's data counts from the pin. Delay buffers go ahead of the port

@@ -85,6 +85,36 @@ proc macro_insts {master pattern} {
   return [lsort -command compare_inst_names $found]
 }
 
+# clock gates whose clock drives macro clock pins alone, each with those pins
+proc macro_clock_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $pins] > 0 && $others == 0} {
+      dict set found $inst $pins
+    }
+  }
+  return $found
+}
+
 proc compare_inst_names {a b} {
   string compare -nocase [$a getName] [$b getName]
 }

@@ -98,6 +98,8 @@ clock-report-cases: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef
 	grep "^FAIL: core_clk insertion" $(FLOW_OUT)/cases/clock_limits_tight.rpt
 	grep "^FAIL: core_clk skew" $(FLOW_OUT)/cases/clock_limits_tight.rpt
 	grep "^FAIL: axi_clk skew with the axi_clk_out pin" $(FLOW_OUT)/cases/clock_limits_tight.rpt
+	grep "^FAIL: macro pin skew" $(FLOW_OUT)/cases/clock_limits_tight.rpt
+	grep "^FAIL: core_clk skew .* between macro pin" $(FLOW_OUT)/cases/clock_limits_tight.rpt
 	if $(call clock_report,fast,tests/cases/clock_forwarded_undefined.tcl,$(FLOW_OUT)/cases/clock_forwarded_undefined.rpt); then \
 		echo "the clock report passed a forwarded clock that the constraints do not define" >&2; false; fi
 	grep "^FAIL: axi_phase is no clock with an arrival at a port of its own" $(FLOW_OUT)/cases/clock_forwarded_undefined.rpt

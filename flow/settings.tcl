@@ -116,6 +116,7 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set gate_drive_distance 10.0
 set macro_leaf_buffer BUFx16f_ASAP7_75t_SL
+set macro_gate_masters {ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set clock_wire_layer M5
 set balance_buffer BUFx4_ASAP7_75t_SL
 set balance_tolerance 5

@@ -1,6 +1,9 @@
 # the specification's clock-tree limits, in ps
 set insertion_limit {core_clk 350 axi_clk 420}
 set skew_limit 80
+# read-to-write skew at a two-port macro, whose read and write clock pins can
+# sit behind clock gates of their own
+set macro_pin_skew_limit 10
 
 # Each forwarded clock, by name, is held to the registers of the clock it
 # carries: its pin counts as one more sink in that clock's skew.
@@ -151,6 +154,112 @@ foreach inst [$block getInsts] {
 dict for {clock items} $gate_delays {
   set worst [lindex [lsort -real -index 1 $items] end]
   say [format "%-9s %6d %10.1f  %s" $clock [llength $items] [lindex $worst 1] [[lindex $worst 0] getName]]
+}
+
+# macro clock pins against each other and against the registers on their paths
+set register_arrival {}
+dict for {clock items} $sinks {
+  foreach item [lsearch -all -inline -index 0 $items register] {
+    lassign $item - arrival name
+    dict set register_arrival $clock [string range $name 0 [string last / $name]-1] [list $arrival $name]
+  }
+}
+
+# registers of the clock among the pins of a path, each once
+proc register_offsets {pins arrival registers} {
+  set offsets {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [string last / $name]-1]
+    if {[dict exists $registers $instance] && ![dict exists $offsets $instance]} {
+      lassign [dict get $registers $instance] register_arrival clock_pin
+      dict set offsets $instance [list register [expr {$arrival - $register_arrival}] $clock_pin]
+    }
+  }
+  dict values $offsets
+}
+
+proc offset_columns {items} {
+  lassign [summary $items] count mean high low
+  if {$count == 0} {
+    return [format "%6d %7s %7s %7s" 0 - - -]
+  }
+  format "%6d %+7.1f %+7.1f %+7.1f" $count $mean $low $high
+}
+
+say "macro clock pins, late and early arrivals, and the late arrival less that of each register launching into the pin or capturing from it (ps)"
+say [format "%-56s %7s %7s  %6s %7s %7s %7s  %6s %7s %7s %7s" pin late early launch mean min max capture mean min max]
+set pin_skews {}
+set register_skews {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # The clock pins are taken from the library, because a write clock pin
+    # has timing checks alone and so is no register clock to the timer.
+    set pin [sta_pin $iterm]
+    set port [get_property $pin liberty_port]
+    if {$port eq "" || ![get_property $port is_clock]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      check 0 "macro pin $name takes no clock"
+      continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend arrivals [list $name $late]
+
+    set checked {}
+    set outputs {}
+    foreach edge [get_timing_edges -from $pin] {
+      set to [get_property $edge to_pin]
+      if {[get_property $to direction] eq "input"} {
+        lappend checked $to
+      } else {
+        lappend outputs $to
+      }
+    }
+    set registers [expr {[dict exists $register_arrival $clock] ? [dict get $register_arrival $clock] : {}}]
+    set launch {}
+    if {[llength $checked] > 0} {
+      set launch [register_offsets [get_fanin -to $checked -startpoints_only] $late $registers]
+    }
+    set capture {}
+    if {[llength $outputs] > 0} {
+      set capture [register_offsets [get_fanout -from $outputs -endpoints_only] $late $registers]
+    }
+    say [format "%-56s %7.1f %7.1f  %s  %s" $name $late $early [offset_columns $launch] [offset_columns $capture]]
+    if {[llength $launch] + [llength $capture] == 0} {
+      check 0 "macro pin $name has no $clock register on its paths"
+    }
+    foreach item [concat $launch $capture] {
+      dict lappend register_skews $clock [list $name [expr {abs([lindex $item 1])}] [lindex $item 2]]
+    }
+  }
+  if {[llength $arrivals] > 1} {
+    set sorted [lsort -real -index 1 $arrivals]
+    lappend pin_skews [list [lindex $sorted end 0] [lindex $sorted 0 0] \
+      [expr {[lindex $sorted end 1] - [lindex $sorted 0 1]}]]
+  }
+}
+foreach row $pin_skews {
+  lassign $row latest earliest skew
+  check [expr {$skew <= $macro_pin_skew_limit}] \
+    [format "macro pin skew %.2f ps from %s to %s, limit %s ps" $skew $earliest [file tail $latest] $macro_pin_skew_limit]
+}
+dict for {clock items} $register_skews {
+  lassign [lindex [lsort -real -index 1 $items] end] pin skew register
+  check [expr {$skew <= $skew_limit}] \
+    [format "%s skew %.1f ps between macro pin %s and register %s, limit %s ps" $clock $skew $pin $register $skew_limit]
 }
 
 if {$failures > 0} {

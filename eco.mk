@@ -56,7 +56,7 @@ $(ECO_DESIGN): eco/series $(ECO_SERIES)
 ECO_BENCH_MODELS = $(wildcard $(ECO_BASE)/models/*.v) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # $(call bench_runs,DESIGN_FILE) runs every bench run of a design file into
-# the target's folder and fails unless each ends in BENCH PASS
+# the target's folder and fails unless each ends in BENCH PASS with exit status 0
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(2))
 
 define bench_runs
@@ -66,8 +66,10 @@ printf '%s\n' $(abspath $(ECO_BENCH_MODELS)) $(abspath $(call design_list,d["fil
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) > $(@D)/runs.txt
 failed=0; while read -r run; do \
 	name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); \
-	$(SIM_FILES) $(@D)/files.f --top $(call design_list,[d["bench"]["top"]],$(1)) $$run > $(@D)/$$name.log 2>&1 || true; \
-	if grep -q '^BENCH PASS' $(@D)/$$name.log; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	status=0; $(SIM_FILES) $(@D)/files.f --top $(call design_list,[d["bench"]["top"]],$(1)) $$run > $(@D)/$$name.log 2>&1 \
+		|| status=$$?; \
+	if [ $$status = 0 ] && grep -q '^BENCH PASS' $(@D)/$$name.log; then echo "pass $$run"; \
+	else echo "FAIL $$run (exit $$status)"; failed=1; fi; \
 done < $(@D)/runs.txt; test $$failed = 0
 touch $@
 endef

@@ -14,6 +14,17 @@
 #                         (lp-equiv-place: the placed netlist; lp-equiv-synth:
 #                         the synthesis netlist)
 #   make lp-early         sign-off's early checks on the placed layout
+#   make lp-mutants       mutants of the gates' RTL lines, caught by the bench's runs
+#                         with the wrappers' assertions, or else by lp-compare
+#   make lp-compare       every bench run on the production RTL and on the
+#                         revision's, outputs and macro accesses compared cycle by cycle
+#   make lp-equiv-production  the production RTL proved equal to the revision's
+#                         synthesis netlist, with its macro clock pins put back
+#   make lp-views         hand-off views, the abstract held to the production part's
+#   make lp-clock-report  insertion delay, skew and macro clock pins at each corner
+#   make lp-checks        own checks on the placed and routed netlists, floorplan check
+#   make lp-power         power breakdown of the revision's sign-off, and its table
+#                         against the production part's
 #   make signoff-lp       all of the revision's checks and its whole sign-off
 #
 # The layout runs the design's own flow scripts in a sub-make, with the
@@ -136,3 +147,220 @@ $(LP_EARLY)/pass: $(LP_EARLY)/inputs.sha256
 
 lp-early: lp-place
 	$(MAKE) --no-print-directory $(LP_EARLY)/pass
+
+.PHONY: lp-views lp-clock-report lp-checks lp-power
+
+# The views, the clock report and the own checks take the revision's layout as
+# it stands.
+LP_FINAL = $(addprefix $(LP_PNR)/,final.odb final.def final.v final.spef final.gds)
+LP_KEEP = $(addprefix -o ,$(LP_FINAL))
+
+# hand-off views under the revision's name, with the cell still named after
+# the design; the abstract must equal the production part's pin for pin
+LP_VIEWS = $(LP_DIR)/views
+LP_ABSTRACT = $(LP_VIEWS)/$(LP_NAME).lef
+LP_REFERENCE_ABSTRACT = $(BUILD)/views/$(DESIGN).lef
+
+lp-views: lp
+	$(LP_MAKE) views $(LP_KEEP) VIEWS_DIR=$(LP_VIEWS) VIEWS_NAME=$(LP_NAME) VIEW_SDC_DIR=$(LP_SDC)
+	$(MAKE) --no-print-directory $(LP_PNR)/views/check_abstract.rpt
+
+$(LP_PNR)/views/check_abstract.rpt: $(LP_ABSTRACT) $(LP_REFERENCE_ABSTRACT) scripts/compare_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_abstract.py --abstract $< --reference $(LP_REFERENCE_ABSTRACT) --report $@ > /dev/null \
+		|| { cat $@; false; }
+	@tail -n 1 $@
+
+# insertion delay, skew and the macro clock pins of the routed tree at each
+# corner, with the revision's constraints
+lp-clock-report: lp
+	$(LP_MAKE) clock-report $(LP_KEEP)
+
+# own checks on the placed and routed netlists, and the floorplan check
+LP_CHECK_SETTINGS = CHECKS_DIR=$(LP_DIR)/checks CHECK_SYNTH=$(LP_NETLIST) \
+	CHECK_PLACED=$(LP_PNR)/5_place.v CHECK_PLACED_LAYOUT=$(LP_PNR)/5_place.def \
+	CHECK_ROUTED=$(LP_PNR)/final.v CHECK_ROUTED_LAYOUT=$(LP_PNR)/final.def
+
+# the settings as the revision's layout reads them, for the floorplan check
+$(LP_DIR)/settings.tcl: flow/settings.tcl $(LP_SETTINGS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+lp-checks: lp $(LP_DIR)/settings.tcl
+	$(LP_MAKE) floorplan-check FLOORPLAN_SETTINGS=$(LP_DIR)/settings.tcl
+	$(MAKE) --no-print-directory GRADE_SUBMAKE=1 $(LP_CHECK_SETTINGS) checks-place checks-final \
+		$(LP_DIR)/checks/place/reset.pass
+
+# whole sign-off of the revision, after its own checks; its record may be
+# written while the other designs' are compared. The power breakdown of its
+# sign-off folder and the table against the production part's follow.
+LP_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+signoff-lp: lp lp-bench lp-equiv lp-equiv-place lp-views lp-clock-report lp-checks $(LP_FUNCTION_STEPS)
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(THREADS) $(LP_SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/lp
+	$(MAKE) --no-print-directory lp-power
+
+lp-power: power-breakdown-lp power-compare
+
+signoff: signoff-lp
+
+# CI takes the revision's bench, assertions, mutants and comparisons with the
+# production part, and its layout through placement, with its early sign-off
+# checks and the placed netlist's equivalence
+LP_FUNCTION_STEPS = lp-bench lp-gate-open-case lp-gate-shut-case lp-mutants lp-compare lp-compare-case \
+	lp-equiv-synth lp-equiv-production lp-equiv-production-case
+LP_CI_STEPS = $(LP_FUNCTION_STEPS) lp-synth lp-place lp-early lp-equiv-place
+CI_STEPS += $(LP_CI_STEPS)
+
+ci: $(LP_CI_STEPS)
+
+# Failing cases of the macro clock assertions: the workload on a copy of the
+# revision's RTL with a histogram read gate forced open, and with a sample
+# bank's gate held shut, must stop with the assertion's message.
+.PHONY: lp-gate-open-case lp-gate-shut-case lp-mutants lp-compare lp-compare-case lp-equiv-production \
+	lp-equiv-production-case
+
+LP_CASES = $(LP_DIR)/cases
+
+lp-gate-open-case: $(LP_CASES)/gate_open/bench.log
+
+lp-gate-shut-case: $(LP_CASES)/gate_shut/bench.log
+
+$(LP_CASES)/gate_open/bench.log: CASE_FILE = amap_regfile.sv
+$(LP_CASES)/gate_open/bench.log: CASE_EDIT = /u_read_gate/ { gate = 1 } gate && /force_open/ { sub(/1.b0/, "1'\''b1"); gate = 0 } { print }
+$(LP_CASES)/gate_open/bench.log: CASE_MESSAGE = read clock edge 1 in a cycle with read access 0
+
+$(LP_CASES)/gate_shut/bench.log: CASE_FILE = amap_sram_bank.sv
+$(LP_CASES)/gate_shut/bench.log: CASE_EDIT = /u_gate/ { gate = 1 } gate && /[.]enable/ { sub(/[(]enable[)]/, "(1'\''b0)"); gate = 0 } { print }
+$(LP_CASES)/gate_shut/bench.log: CASE_MESSAGE = clock edge 0 in a cycle with access 1
+
+$(LP_CASES)/gate_%/bench.log: $(LP_DESIGN) $(ECO_BENCH_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(LP_SRC)/rtl $(@D)/rtl
+	awk '$(CASE_EDIT)' $(LP_SRC)/rtl/$(CASE_FILE) > $(@D)/rtl/$(CASE_FILE)
+	! cmp -s $(LP_SRC)/rtl/$(CASE_FILE) $(@D)/rtl/$(CASE_FILE)
+	printf '%s\n' $(abspath $(ECO_BENCH_MODELS) $(subst $(LP_SRC)/rtl/,$(@D)/rtl/,$(call lp_list,d["files"])) \
+		$(call lp_list,d["bench"]["files"])) > $(@D)/files.f
+	if $(SIM_FILES) $(@D)/files.f --top $(call lp_list,[d["bench"]["top"]]) +test=workload > $@.new 2>&1 \
+		&& grep -q '^BENCH PASS' $@.new; then echo "the bench passed the case gate_$*" >&2; false; fi
+	grep -m 1 "$(CASE_MESSAGE)" $@.new
+	mv $@.new $@
+
+# Mutants of the clock gates' RTL lines, judged by the bench and the
+# assertions. A mutant that survives them is judged again by the comparison
+# with the production RTL below, and fails the target if it survives that
+# too. The failing case: the same tree without the assertions, in which
+# every gate forced open survives.
+LP_MUTANT_RUNS = workload reset
+LP_MUTANT_JOBS = 1
+LP_BARE_DIR = $(LP_DIR)/no_assertions
+lp_mutants = python3 scripts/patch_mutants.py eco/lp/0001-lp-rtl.patch $(LP_MUTANT_RUNS) --tree $(1) \
+	$(addprefix --model ,$(abspath $(ECO_BENCH_MODELS))) --simulator "$(SIM_FILES)" --jobs $(LP_MUTANT_JOBS)
+
+lp-mutants: $(LP_DIR)/mutants/pass $(LP_DIR)/mutants/no_assertions.log
+
+$(LP_BARE_DIR)/design.json: eco/series eco/metal/series $(METAL_SERIES) eco/lp/0001-lp-rtl.patch
+	$(call patched_design,$(LP_BARE_DIR)/src,$(METAL_SERIES) eco/lp/0001-lp-rtl.patch)
+
+$(LP_DIR)/mutants/pass: $(LP_DESIGN) $(METAL_DESIGN) scripts/patch_mutants.py $(ECO_BENCH_MODELS) tests/lp/compare_traces.py \
+		tests/lp/port_trace.sv
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call lp_mutants,$(LP_SRC)) --out $(@D)/assertions > $(@D)/assertions.log 2>&1 || true
+	grep -q "^[0-9]* drawn, " $(@D)/assertions.log || { tail -n 20 $(@D)/assertions.log; false; }
+	test $$(grep -c "1'b0 -> 1'b1: caught" $(@D)/assertions.log) = 3
+	: > $(@D)/compare.log
+	for mutant in $$(sed -n 's/^FAIL survived: \(m[0-9]*\) .*/\1/p' $(@D)/assertions.log); do \
+		tree=$(abspath $(@D))/assertions/$$mutant/tree; \
+		sed 's|"$(LP_SRC)/rtl/|"'"$$tree"'/rtl/|' $(LP_DESIGN) > $$tree/revised.json; \
+		if $(LP_COMPARE) --reference $(METAL_DESIGN) --revised $$tree/revised.json --out $(@D)/compare/$$mutant \
+			$(LP_MUTANT_RUNS) >> $(@D)/compare.log 2>&1; then \
+			echo "FAIL $$mutant survives the bench and the comparison with the production RTL"; exit 1; fi; \
+		echo "$$mutant: survives the bench, caught by the comparison with the production RTL"; \
+	done | tee $(@D)/survivors.log
+	tail -n 1 $(@D)/assertions.log
+	! grep -q "^FAIL" $(@D)/survivors.log
+	touch $@
+
+$(LP_DIR)/mutants/no_assertions.log: $(LP_BARE_DIR)/design.json scripts/patch_mutants.py $(ECO_BENCH_MODELS)
+	@mkdir -p $(@D)
+	if $(call lp_mutants,$(LP_BARE_DIR)/src) --out $(@D)/no_assertions > $@.new 2>&1; then \
+		echo "every mutant was caught without the assertions" >&2; false; fi
+	test $$(grep -c "^FAIL survived: .* 1'b0 -> 1'b1$$" $@.new) = 3
+	grep "^FAIL survived" $@.new
+	mv $@.new $@
+
+# Per-cycle traces of the production and the revision's RTL under every
+# bench run: each output after both core edges, and each access that a macro
+# takes. The failing case drops the reset term of the metric store's open,
+# which the bench and the assertions pass.
+LP_COMPARE = python3 tests/lp/compare_traces.py --monitor tests/lp/port_trace.sv \
+	$(addprefix --model ,$(ECO_BENCH_MODELS)) --simulator "$(SIM_FILES)"
+
+lp-compare: $(LP_DIR)/compare/pass
+
+$(LP_DIR)/compare/pass: $(METAL_DESIGN) $(LP_DESIGN) $(ECO_BENCH_MODELS) tests/lp/compare_traces.py tests/lp/port_trace.sv
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LP_COMPARE) --reference $(METAL_DESIGN) --revised $(LP_DESIGN) --out $(@D)/runs > $(@D)/compare.log 2>&1 \
+		|| { cat $(@D)/compare.log; false; }
+	cat $(@D)/compare.log
+	touch $@
+
+lp-compare-case: $(LP_CASES)/store_open/compare.log
+
+$(LP_CASES)/store_open/compare.log: $(METAL_DESIGN) $(LP_DESIGN) $(ECO_BENCH_MODELS) tests/lp/compare_traces.py \
+		tests/lp/port_trace.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(LP_SRC)/rtl $(@D)/rtl
+	sed 's/(run_active | reset),/(run_active),/' $(LP_SRC)/rtl/amap_detector.sv > $(@D)/rtl/amap_detector.sv
+	! cmp -s $(LP_SRC)/rtl/amap_detector.sv $(@D)/rtl/amap_detector.sv
+	sed 's|"$(LP_SRC)/rtl/|"$(@D)/rtl/|' $(LP_DESIGN) > $(@D)/design.json
+	if $(LP_COMPARE) --reference $(METAL_DESIGN) --revised $(@D)/design.json --out $(@D)/runs workload > $@.new 2>&1; then \
+		echo "the comparison passed the store's open without reset" >&2; false; fi
+	grep -A 2 "^FAIL +test=workload: first difference" $@.new
+	mv $@.new $@
+
+# Equivalence of the production RTL with the revision's synthesis netlist,
+# in a copy of which each macro clock pin is put back on its production
+# source: the core clock, or the forward half's gated clock for the metric
+# store. Everything else is compared, the other macro pins included. The
+# failing case leaves the store on the core clock.
+LP_PRODUCTION_EQUIV = $(LP_DIR)/equiv_production
+lp_macro_clocks = python3 tests/lp/macro_clocks.py --netlist $(LP_NETLIST) --macro fakeregfile_128x64 --macro fakeram7_64x21 \
+	--clock-pin rclk --clock-pin wclk --clock-pin clk --source 'u_detector.u_store.*=$(1)' --source '*=clk' \
+	--expect 26 --out $(2)
+
+lp-equiv-production: $(LP_PRODUCTION_EQUIV)/pass
+
+$(LP_PRODUCTION_EQUIV)/netlist.v: $(LP_NETLIST) tests/lp/macro_clocks.py
+	@mkdir -p $(@D)
+	$(call lp_macro_clocks,u_detector.u_forward_gate.u_icg/GCLK,$@) > $(@D)/macro_clocks.log || { cat $(@D)/macro_clocks.log; false; }
+	tail -n 1 $(@D)/macro_clocks.log
+
+$(LP_PRODUCTION_EQUIV)/pass $(LP_CASES)/store_clock/proof/pass: RTL = $(call metal_list,d["files"])
+$(LP_PRODUCTION_EQUIV)/pass $(LP_CASES)/store_clock/proof/pass: SYNTH_DIR = $(LP_SYNTH)
+
+$(LP_PRODUCTION_EQUIV)/pass: $(LP_PRODUCTION_EQUIV)/netlist.v $(METAL_DESIGN) $(EQUIV_FILES)
+	rm -f $@
+	$(call prove_equal,$<,$(@D)/proof)
+	touch $@
+
+lp-equiv-production-case: $(LP_CASES)/store_clock/equiv.log
+
+$(LP_CASES)/store_clock/netlist.v: $(LP_NETLIST) tests/lp/macro_clocks.py
+	@mkdir -p $(@D)
+	$(call lp_macro_clocks,clk,$@) > $(@D)/macro_clocks.log || { cat $(@D)/macro_clocks.log; false; }
+
+$(LP_CASES)/store_clock/proof/pass: $(LP_CASES)/store_clock/netlist.v $(METAL_DESIGN) $(EQUIV_FILES)
+	rm -f $@
+	$(call prove_equal,$<,$(@D))
+	touch $@
+
+$(LP_CASES)/store_clock/equiv.log: $(LP_CASES)/store_clock/netlist.v $(METAL_DESIGN) $(EQUIV_FILES)
+	if $(MAKE) --no-print-directory $(LP_CASES)/store_clock/proof/pass > $@.new 2>&1; then \
+		echo "the store's macros on the core clock were proved equal" >&2; false; fi
+	grep "equivalence not proved: exit 1" $@.new
+	mv $@.new $@

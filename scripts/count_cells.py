@@ -231,6 +231,36 @@ def main():
         + (f"{100.0 * gated / flops:>9.1f}" if flops else f"{'-':>9}"))
     say(f"gated share of all flops {100.0 * gated / flops:.1f} %" if flops else "no flops")
     say(f"the divider ({args.divider}) counts as a gate, and a flop behind it alone as ungated")
+    say()
+
+    # gates that clock macros alone, and spare cells by place
+    _, loads = gate_netlist.connectivity(design, library)
+    macro_gates = {}
+    for name, (group, _) in groups.items():
+        if group != "clock gate":
+            continue
+        master, pins = design.instances[name]
+        sinks = loads.get(design.resolve(pins["GCLK"]), []) if "GCLK" in pins else []
+        if sinks and all(inst is not None and groups[inst][0] == "macro" for inst, _ in sinks):
+            macro_gates[name] = master
+    masters = {}
+    for master in macro_gates.values():
+        masters[master] = masters.get(master, 0) + 1
+    say(f"gates on macro clock pins: {len(macro_gates)}"
+        + "".join(f", {count} {master}" for master, count in sorted(masters.items())))
+    places = {}
+    for name, (group, _) in groups.items():
+        match = re.match(r"spare_(lockup|.+?)(_axi)?(_flop\w*|_\d\w*)?$", name)
+        if not match:
+            continue
+        kind = {"flop": "axi flops" if match.group(2) else "flops", "latch": "latches", "tie": "ties"}.get(group, "gates")
+        row = places.setdefault(match.group(1), {"gates": 0, "flops": 0, "axi flops": 0, "latches": 0, "ties": 0})
+        row[kind] += 1
+    if places:
+        say(f"{'spares':<24}{'gates':>7}{'flops':>7}{'axi flops':>11}{'latches':>9}{'ties':>6}")
+        for place in sorted(places, key=lambda place: (place == "lockup", place)):
+            row = places[place]
+            say(f"{place:<24}{row['gates']:>7}{row['flops']:>7}{row['axi flops']:>11}{row['latches']:>9}{row['ties']:>6}")
     if unreached:
         failures.append(f"no path from {args.clock} through buffers, inverters and clock gates to "
                         f"{len(unreached)} flops, such as {sorted(unreached)[0]}")

@@ -207,8 +207,8 @@ def simulate(simulator, list_path, top, run, log_path, timeout):
     command = shlex.split(simulator) + [list_path, "--top", top] + shlex.split(run)
     try:
         with open(log_path, "w") as log:
-            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
-                           cwd=os.path.dirname(log_path))
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=os.path.dirname(log_path)).returncode
     except subprocess.TimeoutExpired:
         return "timeout"
     except OSError as error:
@@ -217,7 +217,8 @@ def simulate(simulator, list_path, top, run, log_path, timeout):
         return "no start"
     with open(log_path) as log:
         text = log.read()
-    if BENCH_PASS.search(text):
+    # an $error lets the simulator go on to BENCH PASS, and then exit with 1
+    if BENCH_PASS.search(text) and status == 0:
         return "pass"
     if not BENCH_START.search(text):
         return "no start"

@@ -14,6 +14,7 @@
 #                         (lp-equiv-place: the placed netlist; lp-equiv-synth:
 #                         the synthesis netlist)
 #   make lp-early         sign-off's early checks on the placed layout
+#   make lp-test-inputs   test_mode and scan_en timed at the shift clock alone
 #   make lp-mutants       mutants of the gates' RTL lines, caught by the bench's runs
 #                         with the wrappers' assertions, or else by lp-compare
 #   make lp-compare       every bench run on the production RTL and on the
@@ -48,7 +49,7 @@ LP_SIGNOFF_CONFIG = signoff/$(LP_NAME).toml
 lp_list = $(call design_list,$(1),$(LP_DESIGN))
 
 .PHONY: lp-source lp-synth lp-place lp-cts lp-route-global lp lp-bench lp-equiv lp-equiv-place lp-equiv-synth \
-	lp-early signoff-lp
+	lp-early lp-test-inputs signoff-lp
 
 lp-source: $(LP_DESIGN)
 
@@ -98,6 +99,18 @@ lp-route-global: lp-cts
 
 lp: lp-route-global
 	$(LP_MAKE) finish
+
+# test inputs of the placed layout, at the shift clock alone, as the 1 GHz
+# grade's check reads them
+lp-test-inputs: lp-place
+	$(MAKE) --no-print-directory $(LP_PNR)/reports/5_place.test_inputs.rpt
+
+$(LP_PNR)/reports/5_place.test_inputs.rpt: $(LP_PNR)/5_place.odb scripts/test_input_check.tcl $(LP_CONSTRAINTS)
+	rm -f $@
+	CHECK_STAGE=5_place CHECK_REPORT=$@.new PNR_DIR=$(LP_PNR) FLOW_SDC=$(LP_SDC)/flow.sdc FLOW_SETTINGS=$(LP_SETTINGS) \
+		$(PNR) scripts/test_input_check.tcl > $@.log 2>&1 || { cat $@.new; false; }
+	mv $@.new $@
+	@tail -n 1 $@
 
 # the bench, each run of the design file
 $(LP_DIR)/bench/pass: $(LP_DESIGN) $(ECO_BENCH_MODELS)
@@ -196,7 +209,7 @@ lp-checks: lp $(LP_DIR)/settings.tcl
 # sign-off folder and the table against the production part's follow.
 LP_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
 
-signoff-lp: lp lp-bench lp-equiv lp-equiv-place lp-views lp-clock-report lp-checks $(LP_FUNCTION_STEPS)
+signoff-lp: lp lp-bench lp-equiv lp-equiv-place lp-test-inputs lp-views lp-clock-report lp-checks $(LP_FUNCTION_STEPS)
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(THREADS) $(LP_SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/lp
 	$(MAKE) --no-print-directory lp-power
 
@@ -207,24 +220,27 @@ signoff: signoff-lp
 # CI takes the revision's bench, assertions, mutants and comparisons with the
 # production part, and its layout through placement, with its early sign-off
 # checks and the placed netlist's equivalence
-LP_FUNCTION_STEPS = lp-bench lp-gate-open-case lp-gate-shut-case lp-mutants lp-compare lp-compare-case \
-	lp-equiv-synth lp-equiv-production lp-equiv-production-case
-LP_CI_STEPS = $(LP_FUNCTION_STEPS) lp-synth lp-place lp-early lp-equiv-place
+LP_FUNCTION_STEPS = lp-bench lp-gate-open-case lp-gate-shut-case lp-gate-clock-case lp-mutants lp-compare \
+	lp-compare-case lp-equiv-synth lp-equiv-production lp-equiv-production-case
+LP_CI_STEPS = $(LP_FUNCTION_STEPS) lp-synth lp-place lp-test-inputs lp-early lp-equiv-place
 CI_STEPS += $(LP_CI_STEPS)
 
 ci: $(LP_CI_STEPS)
 
 # Failing cases of the macro clock assertions: the workload on a copy of the
-# revision's RTL with a histogram read gate forced open, and with a sample
-# bank's gate held shut, must stop with the assertion's message.
-.PHONY: lp-gate-open-case lp-gate-shut-case lp-mutants lp-compare lp-compare-case lp-equiv-production \
-	lp-equiv-production-case
+# revision's RTL with a histogram read gate forced open, with a sample bank's
+# gate held shut, and with a histogram write gate on the inverted core clock,
+# must stop with the assertion's message.
+.PHONY: lp-gate-open-case lp-gate-shut-case lp-gate-clock-case lp-mutants lp-compare lp-compare-case \
+	lp-equiv-production lp-equiv-production-case
 
 LP_CASES = $(LP_DIR)/cases
 
 lp-gate-open-case: $(LP_CASES)/gate_open/bench.log
 
 lp-gate-shut-case: $(LP_CASES)/gate_shut/bench.log
+
+lp-gate-clock-case: $(LP_CASES)/gate_clock/bench.log
 
 $(LP_CASES)/gate_open/bench.log: CASE_FILE = amap_regfile.sv
 $(LP_CASES)/gate_open/bench.log: CASE_EDIT = /u_read_gate/ { gate = 1 } gate && /force_open/ { sub(/1.b0/, "1'\''b1"); gate = 0 } { print }
@@ -233,6 +249,10 @@ $(LP_CASES)/gate_open/bench.log: CASE_MESSAGE = read clock edge 1 in a cycle wit
 $(LP_CASES)/gate_shut/bench.log: CASE_FILE = amap_sram_bank.sv
 $(LP_CASES)/gate_shut/bench.log: CASE_EDIT = /u_gate/ { gate = 1 } gate && /[.]enable/ { sub(/[(]enable[)]/, "(1'\''b0)"); gate = 0 } { print }
 $(LP_CASES)/gate_shut/bench.log: CASE_MESSAGE = clock edge 0 in a cycle with access 1
+
+$(LP_CASES)/gate_clock/bench.log: CASE_FILE = amap_regfile.sv
+$(LP_CASES)/gate_clock/bench.log: CASE_EDIT = /u_write_gate/ { gate = 1 } gate && /[.]clk / { sub(/[(]clk[)]/, "(~clk)"); gate = 0 } { print }
+$(LP_CASES)/gate_clock/bench.log: CASE_MESSAGE = write clock rose while the core clock was low
 
 $(LP_CASES)/gate_%/bench.log: $(LP_DESIGN) $(ECO_BENCH_MODELS)
 	rm -rf $(@D)

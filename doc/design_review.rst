@@ -430,3 +430,66 @@ reviewed before the change, and one finding changed the interrupt's rule.
        ``axi_clk`` spare flops beside the register slave are clocked from
        the divider (clock report, 115 ``axi_clk`` registers) and chained
        with lock-up latches (floorplan check), run g08.
+
+
+Review of the low-power revision
+--------------------------------
+
+The plan of the low-power revision and its limits were reviewed before the
+series was written, and each finding changed the plan or the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-25
+     - serious
+     - The estimate took every macro port to be clocked on every cycle, yet
+       a forward-metric store, the same macro with both ports busy, drew
+       2.35 mW against an idle histogram macro's 4.44 mW. Read that way, at
+       most 2.35 mW of a macro is clock energy, and the workload would stay
+       above 45.8 mW, over the 40 mW goal.
+     - The stores are clocked by the forward half's gated clock, so their
+       figure is about half of the 4.3 mW that a macro draws when clocked
+       on every cycle. The production part's power is broken down by macro
+       instance and by pin before the series is written, and the estimate
+       is derived again from it.
+     - Run p01: the clock pins take 49.72 of the 51.71 mW in macros, a
+       store's clock runs 51.8% of the cycles, and gating every macro clock
+       pin gives an estimated 27.14 mW. Run l02 and the release run's table
+       against the production part (``make lp-power``): 27.02 mW.
+   * - DR-26
+     - serious
+     - With a gate for each, a macro's read and write pins sit on two nets,
+       and a tree that meets every stated target can leave the write pin
+       45 ps early against the read pin, so the histogram's
+       read-increment-write loop misses setup at SS.
+     - Both gates of a two-port macro are one cell type, side by side on
+       one net of the tree, and the read and write pins stay within 10 ps
+       of each other. The clock report gives that skew for every macro, and
+       each pin's skew against the registers that launch into it and
+       capture from it.
+     - The clock report of the routed revision at SS, TT and FF, run l02:
+       read-to-write skew 0.09 ps at most, each pin within 20 ps of its
+       registers. Sign-off setup at SS on the histogram loop, run l02:
+       +261.2 ps.
+   * - DR-27
+     - minor
+     - The goal subtracts 50.0 mW, which is right only if the configuration
+       adds 4.0 mW for each 128x64 macro and 1.5 mW for each bank. A
+       configuration copied from the production part adds 1.65 mW and
+       nothing for the banks, so the goal would pass any workload up to
+       71.85 mW.
+     - The allowance stands in the locked limits (``[power]``,
+       ``macro_mw``), so no configuration can set another value, and the
+       goal and the drop rest on the same figures.
+     - ``signoff validate`` of the revision's configuration with
+       ``macro_mw.fakeregfile_128x64 = 1.65`` added ends in a configuration
+       error (exit 2), run l02. Sign-off's power, drop and goals on the
+       routed revision, run l02: 77.02 mW, 1.29% VDD, 1.05% VSS, goal
+       figure 27.02 mW.

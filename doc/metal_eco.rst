@@ -246,9 +246,25 @@ V4      36
 V5 to V8 and M6 to M9 are unchanged (``make metal-report`` in run r17, and
 sign-off's frozen check of the held layers).
 Sign-off counts 42 nets rerouted, 0 cells added, moved or resized, and 2
-cells removed, while its placement and base-layer items report no change;
-both ties of the taken spare flops' data inputs, the only cells left with an
-open output, stand in the final DEF and netlist.
+cells removed (``"cells_removed": 2`` in its report of run r19), while its
+placement and base-layer items report no change (``placement``:
+``0 changes``).
+No line of its report names the two cells.
+The netlist that its frozen check writes of the final layout names them
+with open outputs, where that of the start layout has them driving the
+spare flops' data nets::
+
+    start:  TIELOx1_ASAP7_75t_R spare_read_mux_flop_0_tie (.L(spare_read_mux_flop_0_d));
+    final:  TIELOx1_ASAP7_75t_R spare_read_mux_flop_0_tie ();
+    start:  TIELOx1_ASAP7_75t_R spare_track0_north_flop_tie (.L(spare_track0_north_flop_d));
+    final:  TIELOx1_ASAP7_75t_R spare_track0_north_flop_tie ();
+
+Its instance tables of both layouts hold both ties with the same master,
+place and orientation (``spare_read_mux_flop_0_tie`` at 118.584, 89.64 um,
+MY, and ``spare_track0_north_flop_tie`` at 120.366, 91.26 um, R0).
+The placement item is right: both cells stand in the final DEF and
+netlist, and the figure counts a cell whose output lost its net as removed.
+The miscount is an open item of the sign-off command.
 
 Sign-off configuration
 ----------------------

@@ -361,3 +361,43 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 / 5,834 / 5,997 um2
      - `r19 release 1.3 <r19_release_1_3.rst>`_
+   * - p01
+     - 8dd4fca, sign-off folder of run r19
+     - power breakdown of the production part, outside sign-off: workload 63.43 mW, 49.72 mW of it on macro clock pins, 27.14 mW estimated with gated macro clocks
+     - not timed
+     - 
+     - not timed
+     - 
+     - 
+     - 
+     - `p01 power breakdown <p01_power_breakdown.rst>`_
+   * - l01
+     - 2d53ea2 with the first gate placement and tree
+     - low-power revision, routed, sign-off slack, size and power; clock report failed on skew (119.7 ps at SS)
+     - +176.3 / in the func worst slack
+     - 0
+     - +14.3
+     - 0
+     - not run
+     - 
+     - `l01 to l03 the low-power revision's layout <l01_low_power_revision.rst>`_
+   * - l02
+     - 0f049c1
+     - low-power revision, routed, whole sign-off: all passed but record (no row yet); workload 27.02 mW
+     - +157.4 / in the func worst slack
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 5,838 um2
+     - `l01 to l03 the low-power revision's layout <l01_low_power_revision.rst>`_
+   * - l03
+     - 32ef187 on l02's layout
+     - low-power revision, whole sign-off with the wrappers' assertions, SIGNOFF PASS, record row written
+     - +157.4 / in the func worst slack
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 5,838 um2
+     - `l01 to l03 the low-power revision's layout <l01_low_power_revision.rst>`_

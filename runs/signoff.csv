@@ -44,6 +44,22 @@ altair_map_eco,setup_slack_ns,0.040861
 altair_map_eco,synth_cells,34139
 altair_map_eco,timed_endpoints,29725
 altair_map_eco,wire_length_um,245784
+altair_map_lp,bench_pairs_per_64_cycles,48
+altair_map_lp,bench_workload_end_ns,13820
+altair_map_lp,bench_workload_start_ns,983
+altair_map_lp,cell_area_um2,5838.27
+altair_map_lp,core_area_um2,18321.8
+altair_map_lp,die_area_um2,18923.7
+altair_map_lp,excepted_endpoints,0
+altair_map_lp,exceptions,4
+altair_map_lp,hold_slack_ns,0.015534
+altair_map_lp,period_ns,1.25
+altair_map_lp,power_mw,77.0206
+altair_map_lp,setup_slack_ns,0.157441
+altair_map_lp,synth_cells,33777
+altair_map_lp,timed_endpoints,29801
+altair_map_lp,wire_length_um,249419
+altair_map_lp,workload_power_mw,27.0206
 altair_map_metal_eco,bench_pairs_per_64_cycles,48
 altair_map_metal_eco,bench_workload_end_ns,13820
 altair_map_metal_eco,bench_workload_start_ns,983

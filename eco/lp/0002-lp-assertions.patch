@@ -1,15 +1,16 @@
-Low-power revision: assertions that each macro clock pin rises in exactly the core cycles in which its port is enabled (or scan_en is high)
+Low-power revision: assertions that each macro clock pin rises in exactly the core cycles in which its port is enabled (or scan_en is high), and only at a rising core edge
 
 --- a/rtl/amap_regfile.sv
 +++ b/rtl/amap_regfile.sv
-@@ -51,4 +51,36 @@
+@@ -51,4 +51,47 @@
      .wmask_in   ({64{1'b1}})
    );
  
 +  // Each macro clock must rise in exactly the core cycles whose rising edge
-+  // finds its port enabled or scan_en high. Edges are counted and judged at
-+  // the falling core edge. The start state is never judged, even where it is
-+  // random, and nor is a cycle with an unknown enable (before reset).
++  // finds its port enabled or scan_en high, and at that edge. Edges are
++  // counted and judged at the falling core edge. The start state is never
++  // judged, even where it is random, and nor is a cycle with an unknown
++  // enable (before reset).
 +  bit   synced = 1'b0;
 +  bit   sampled = 1'b0;
 +  bit   read_edges;
@@ -19,8 +20,18 @@ Low-power revision: assertions that each macro clock pin rises in exactly the co
 +  logic read_access;
 +  logic write_access;
 +
-+  always @(posedge read_clk) read_edges = ~read_edges;
-+  always @(posedge write_clk) write_edges = ~write_edges;
++  // edges, only while clk is high
++  always @(posedge read_clk) begin
++    read_on_core_edge: assert (clk !== 1'b0)
++      else $fatal(1, "%m: read clock rose while the core clock was low");
++    read_edges = ~read_edges;
++  end
++
++  always @(posedge write_clk) begin
++    write_on_core_edge: assert (clk !== 1'b0)
++      else $fatal(1, "%m: write clock rose while the core clock was low");
++    write_edges = ~write_edges;
++  end
 +
 +  always @(posedge clk) begin
 +    read_access = open & read_enable | scan_en;
@@ -41,7 +52,7 @@ Low-power revision: assertions that each macro clock pin rises in exactly the co
  endmodule
 --- a/rtl/amap_sram_bank.sv
 +++ b/rtl/amap_sram_bank.sv
-@@ -31,4 +31,26 @@
+@@ -31,4 +31,31 @@
  
    assign read_data = macro_read[15:0];
  
@@ -53,7 +64,12 @@ Low-power revision: assertions that each macro clock pin rises in exactly the co
 +  bit   bank_counted;
 +  logic bank_access;
 +
-+  always @(posedge bank_clk) bank_edges = ~bank_edges;
++  // edges, only while clk is high
++  always @(posedge bank_clk) begin
++    bank_on_core_edge: assert (clk !== 1'b0)
++      else $fatal(1, "%m: clock rose while the core clock was low");
++    bank_edges = ~bank_edges;
++  end
 +
 +  always @(posedge clk) begin
 +    bank_access = enable | scan_en;

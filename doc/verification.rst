@@ -230,6 +230,13 @@ The cases are not repeated for the grade, since they test the scripts.
 ``make grade-bench`` runs the testbench on the patched RTL from
 ``build/1ghz/design.json``, in which every run ends in ``+period_ns=1.0``,
 because the testbench takes the core period from that argument.
+The low-power revision runs them with ``make lp-checks`` into
+``build/lp/checks``, and its own function checks are described with it
+(Altair-MAP low-power revision, Verification).
+A bench run of any patched design file, and a run of the project's mutant
+script, passes only when it prints ``BENCH PASS`` and the simulator exits
+with status 0, because an ``$error`` lets the simulator go on to the end of
+the run and then exit with status 1.
 
 ==========================================  ==============================================  =======================================
 case                                        faulty input                                    expected failure

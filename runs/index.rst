@@ -401,3 +401,13 @@ A record of each run stands beside this table.
      - 0
      - 5,838 um2
      - `l01 to l03 the low-power revision's layout <l01_low_power_revision.rst>`_
+   * - r20
+     - 22be39a
+     - release 1.4 sign-off of five designs, SIGNOFF PASS five times, records compared
+     - +90.2 / +40.9 / +12.6 / +102.4 / +157.4 (closed / late change / interrupt / grade / low power)
+     - 0
+     - +13.9 / +14.1 / +13.9 / +17.2 / +15.5
+     - 0
+     - 0
+     - 5,828 / 5,834 / 5,834 / 5,997 / 5,838 um2
+     - `r20 release 1.4 <r20_release_1_4.rst>`_

@@ -11,12 +11,13 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
 **Status: signed off, closed design, late change, overflow interrupt (metal-only
-change) and the 1 GHz grade's second revision, release 1.3.**
-`make signoff` from a clean checkout of commit 8dd4fca (run r19)
+change), the 1 GHz grade's second revision and the 800 MHz part's low-power
+revision, release 1.4.**
+`make signoff` from a clean checkout of commit 22be39a (run r20)
 ended with `SIGNOFF PASS altair_map`, `SIGNOFF PASS altair_map_eco`,
-`SIGNOFF PASS altair_map_metal_eco` and `SIGNOFF PASS altair_map_1ghz`, with
-every record compared, and the project's own checks and the hand-off views'
-checks passed on all four.
+`SIGNOFF PASS altair_map_metal_eco`, `SIGNOFF PASS altair_map_1ghz` and
+`SIGNOFF PASS altair_map_lp`, with every record compared, and the project's
+own checks and the hand-off views' checks passed on all five.
 
 - The closed design is tagged `closed-1.0` (commit 3687979, run r10).
 - The late change, counters that saturate with sticky overflow flags in
@@ -43,6 +44,12 @@ checks passed on all four.
   The first revision builds from commit 0adcab4 with
   `git worktree add ../altair_map_1ghz_rev1 0adcab4` and
   `make -C ../altair_map_1ghz_rev1 signoff-grade`.
+- Release 1.4 (tag `v1.4`, commit @V14@, which records run r20) adds the
+  800 MHz part's low-power revision `altair_map_lp`, a base-layer revision
+  with the production part's function, outline, pins and macros, and a clock
+  gate on each of the 26 macro clock pins that opens only in its port's
+  access cycles (`doc/low_power.rst`). Its workload power at TT is 27.0 mW
+  against the production part's 63.4 mW and the goal of 40.0 mW.
 
 Tags may not carry over, so the commits are written here.
 
@@ -53,31 +60,32 @@ parasitics.
 Closed-design figures are from run r10 (commit 3687979), late-change
 figures from run r11 (commit a0fe159 on r10's layout), the metal-only
 change's from run r17 (commit 3ea39e7, on the late change's layout as r17
-rebuilt it), and the grade's second revision's from run g08 (commit
-50e6d09).
-Runs r12 to r19 rebuilt the designs from clean checkouts and gave the same
-figures for the designs that each had before; r19 repeated g08's.
+rebuilt it), the grade's second revision's from run g08 (commit
+50e6d09), and the low-power revision's from run l02 (commit 0f049c1).
+Runs r12 to r20 rebuilt the designs from clean checkouts and gave the same
+figures for the designs that each had before; r19 repeated g08's, and r20
+l02's.
 
-| target (specification) | limit | closed design (r10) | late change (r11) | metal-only interrupt (r17) | 1 GHz grade, second revision (g08) |
-|---|---|---|---|---|---|
-| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +12.6 ps (func, SS, at `irq`) | +102.4 ps (func, SS) |
-| AXI clock (core divided by 2), setup | 2.5 ns (grade 2.0 ns), slack >= 0 | in the func worst slack | in the func worst slack | in the func worst slack | in the func worst slack |
-| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.0 ps func, +13.9 ps shift (FF) | +17.2 ps func, +17.2 ps shift (FF) |
-| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,736 ps setup (SS) |
-| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met | met | met |
-| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 268.7 ps, 250.6 ps (SS) | 270.0 ps, 248.8 ps (SS) |
-| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 33.0 ps, 8.9 ps (SS) | 37.4 ps, 5.3 ps (SS) |
-| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | +1.3 / +2.6 / +2.4 ps | +1.3 / +1.1 / -0.1 ps |
-| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 | 48 | 48 at 1.0 ns (750 M pairs/s) |
-| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,661 after synthesis of both series, 38,240 placed (none added) | 33,696 after synthesis of both series, 40,408 placed, 464 spare gates and 10 spare flops among them |
-| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.6%, 6,957 registers | 92.6% of 6,967 |
-| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged | unchanged, abstract equal to the late change's pin for pin | unchanged, 47.8%, abstract equal pin for pin |
-| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | 1.1% (spares keep their RVT) | LVT logic and spares, 4,408 RVT flops, SLVT 1.5% |
-| workload power at TT | | 81.6 mW | 81.6 mW | 81.6 mW | 98.0 mW |
-| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.50% VDD, 1.65% VSS |
-| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged | M1 to M5 and V1 to V4 changed, V5 to M9 unchanged | M2 to M7 routed, M1 pin access |
-| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
-| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added | unchanged, base layers and held layers too (sign-off frozen check), 0 cells added | |
+| target (specification) | limit | closed design (r10) | late change (r11) | metal-only interrupt (r17) | 1 GHz grade, second revision (g08) | low-power revision (l02) |
+|---|---|---|---|---|---|---|
+| core clock, setup | 1.25 ns (grade 1.0 ns), slack >= 0 | +90.2 ps (func, SS) | +40.9 ps (func, SS) | +12.6 ps (func, SS, at `irq`) | +102.4 ps (func, SS) | +157.4 ps (func, SS), histogram loop +261.2 ps |
+| AXI clock (core divided by 2), setup | 2.5 ns (grade 2.0 ns), slack >= 0 | in the func worst slack | in the func worst slack | in the func worst slack | in the func worst slack | in the func worst slack |
+| hold, func and shift | slack >= 0, 8 ps uncertainty | +14.8 ps func, +13.9 ps shift (FF) | +14.1 ps func, +14.8 ps shift (FF) | +14.0 ps func, +13.9 ps shift (FF) | +17.2 ps func, +17.2 ps shift (FF) | +16.0 ps func, +15.5 ps shift (FF) |
+| scan shift clock | 10 ns | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,725 ps setup (SS) | +4,736 ps setup (SS) | +4,764 ps setup (SS) |
+| AXI and `irq` ports | 1.25 ns from `axi_clk_out` at its pin | met (sign-off slack, every corner) | met | met | met | met |
+| insertion delay | <= 350 ps core, <= 420 ps AXI | 267.6 ps core, 250.3 ps AXI (SS) | 268.7 ps, 250.6 ps (SS) | 268.7 ps, 250.6 ps (SS) | 270.0 ps, 248.8 ps (SS) | 247.6 ps core, 239.5 ps AXI (SS) |
+| skew | <= 80 ps | 31.9 ps core, 8.6 ps AXI (SS) | 33.0 ps, 8.9 ps (SS) | 33.0 ps, 8.9 ps (SS) | 37.4 ps, 5.3 ps (SS) | 24.6 ps core, 3.9 ps AXI (SS); macro read to write pin 0.09 ps at most |
+| forwarded clock at its pin | (balanced to the AXI registers) | +1.5 / +2.7 / +2.5 ps from their mean (SS / TT / FF) | +1.4 / +2.7 / +2.4 ps | +1.3 / +2.6 / +2.4 ps | +1.3 / +1.1 / -0.1 ps | +5.4 / +6.7 / +6.9 ps |
+| throughput | >= 48 bit pairs per 64 cycles | 48 (bench workload run) | 48 | 48 | 48 at 1.0 ns (750 M pairs/s) | 48 |
+| cells | about 34,000 (grade about 35,000), ceiling 68,000 (grade 70,000) | 33,511 after synthesis, 38,176 placed | 34,139 after synthesis, 38,240 placed | 33,661 after synthesis of both series, 38,240 placed (none added) | 33,696 after synthesis of both series, 40,408 placed, 464 spare gates and 10 spare flops among them | 33,777 after synthesis of the three series, 38,362 placed, 26 gates on macro clock pins |
+| clock gating | throughout | 13 gates, 92.6% of 6,953 flops gated | 92.6% of 6,955 | 92.6%, 6,957 registers | 92.6% of 6,967 | 39 gates, 26 of them on macro clock pins; 92.6% of 6,967 flops gated |
+| outline | 3:2, 48% starting utilization, frozen | 168.48 x 112.32 um die (18,923.7 um2), 47.7% | unchanged | unchanged, abstract equal to the late change's pin for pin | unchanged, 47.8%, abstract equal pin for pin | unchanged, 47.9%, abstract equal to the 800 MHz design's pin for pin |
+| threshold voltage | SLVT <= 35% of cells | RVT logic, SLVT 1.1% | 1.1% | 1.1% (spares keep their RVT) | LVT logic and spares, 4,408 RVT flops, SLVT 1.5% | RVT logic, SLVT 1.3% (clock cells and macro gates) |
+| workload power at TT | low-power revision: power_mw less 50.0 mW at most 40.0 mW | 81.6 mW | 81.6 mW | 81.6 mW | 98.0 mW | 77.0 mW with the 50.0 mW allowance; 27.0 mW of workload, goal at most 40.0 mW |
+| static IR drop | <= 3% per rail | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.27% VDD, 1.40% VSS | 1.50% VDD, 1.65% VSS | 1.29% VDD, 1.05% VSS |
+| signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, M1 pin access | unchanged | M1 to M5 and V1 to V4 changed, V5 to M9 unchanged | M2 to M7 routed, M1 pin access | M2 to M7 routed, M1 pin access |
+| DRC, LVS, router markers | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| ECO: pins, outline, placement of start cells | unchanged | | unchanged (sign-off frozen check), 66 cells added | unchanged, base layers and held layers too (sign-off frozen check), 0 cells added | | |
 
 Insertion delay, skew and the forwarded clock are from the project's clock
 report; the gated share, SLVT share and utilization from its cell count.
@@ -97,6 +105,18 @@ Flops with more than 300 ps of setup slack after placement take RVT, which
 cuts the hold buffers from 5,967 to 3,713 with no loss of setup (run g08);
 RVT on every scan flop cost 30 ps (run g06).
 The first revision's figures (run r14) are in `doc/grade_1ghz.rst`.
+
+The low-power revision's power was broken down on the production part
+before its series was written (run p01): the macro clock pins drew
+49.72 of the workload's 63.43 mW.
+With the gates, the histogram macros draw 4.50 mW instead of 35.49 mW and
+the sample banks 3.84 mW instead of 9.13 mW; the forward-metric stores,
+whose ports are enabled in nearly every cycle that their clock runs, keep
+7.08 mW.
+The tree feeds both gates of a macro from one net and sizes them so that
+the macro's clock pins land within 20 ps of the registers that launch into
+them and capture from them at every corner (run l02); with the synthesis
+cell on the register leaves' net they came 80 to 105 ps late (run l01).
 
 ## What changed since the first sign-off
 
@@ -127,6 +147,10 @@ The first revision's figures (run r14) are in `doc/grade_1ghz.rst`.
   (one more `INT_ENABLE` bit), taken on its routed layout by the
   interrupt's method and kept out of the release, found every spare within
   42 um and routed on M2 to M5 alone (run t01).
+- Release 1.4: the low-power revision, its power broken down on the
+  production part first (DR-25), both gates of a two-port macro of one size
+  on one net with the read-to-write skew in the clock report (DR-26), and
+  the drop's macro allowance in the locked limits (DR-27).
 
 `doc/design_review.rst` lists each finding with what covers it.
 
@@ -138,8 +162,12 @@ checks, synthesis, the layout through placement, equivalence of the placed
 netlist with the RTL, the early sign-off run, the floorplan check and the
 project's own checks, takes the 1 GHz grade through synthesis and
 placement with its early sign-off run and the equivalence of its placed
-netlist, and runs the overflow interrupt's bench, the synthesis of its RTL
-with the proof and the mutants of its RTL lines.
+netlist, runs the overflow interrupt's bench, the synthesis of its RTL
+with the proof and the mutants of its RTL lines, and runs the low-power
+revision's bench with its assertions and failing cases, the mutants of its
+RTL lines, its comparison and proof against the production RTL, and its
+layout through placement with its early sign-off run, its test-input check
+and the equivalence of its placed netlist.
 `make signoff` builds the closed design to GDS and signs it off, takes the
 late change on that layout (`eco.mk`, patch series in `eco/`) and signs it
 off with `signoff/altair_map_eco.toml`, builds the 1 GHz grade's second
@@ -148,10 +176,15 @@ signs it off with
 `signoff/altair_map_1ghz.toml`, and wires the overflow interrupt on the late
 change's layout (`metal.mk`, patch series in `eco/metal/`, in
 `build/metal`) and signs it off with `signoff/altair_map_metal_eco.toml`,
-each with its hand-off views and the project's own checks, in about 51
-minutes on 8 threads (run r19).
+and builds the low-power revision from the RTL with its own series too
+(`lp.mk`, patch series in `eco/lp/`, in `build/lp`) and signs it off with
+`signoff/altair_map_lp.toml`, each with its hand-off views and the
+project's own checks, in about 61 minutes on 8 threads (run r20).
+The low-power revision's power breakdown and its table against the
+production part land in `build/reports` (`make lp-power`).
 The hand-off views land in `build/views`, `build/eco/views`,
-`build/metal/views` and `build/1ghz/views` (`doc/handoff.rst`): the
+`build/metal/views`, `build/1ghz/views` and `build/lp/views`
+(`doc/handoff.rst`): the
 abstract, the netlist, parasitics
 and GDS, and for each mode (`func`, `shift`) and corner a timing model and a
 self-contained constraint file, with the top's AXI constraints.
@@ -208,6 +241,24 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 - The late change's routing stage repeats the closed design's write-out steps
   (database, DEF, netlist, extraction), because the closed design's scripts
   stay as tagged; the metal-only change's finish stage does too.
+- The low-power revision's mutant that drops `reset` from the stores' open
+  condition survives its bench and assertions, since it differs only while
+  the enables are unknown before the first reset; the trace comparison with
+  the production RTL catches it (`doc/low_power.rst`).
+- Sign-off draws its mutants from the RTL without assertions, so two of the
+  low-power revision's, which change only macro clock edges, survive its
+  runs of the bench (27 of 30 caught); the project's runs with the wrappers'
+  assertions catch both (`doc/low_power.rst`).
+- The low-power revision's comparison with the production RTL covers the
+  bench's runs in the simulator's four-state mode, not scan or test mode,
+  glitches or changes within a clock phase.
+- Sign-off counts 2 cells removed by the metal-only change, while its own
+  placement item reads no change and both cells, ties of the taken spare
+  flops, stand in the final DEF and netlist (`doc/metal_eco.rst`); this is
+  listed as an item of the sign-off command.
+- Once, sign-off's mutant check stopped on a race inside the command
+  (`Text file busy` when starting a run's script); the same checks passed
+  when run again (run r20's record).
 - No limit in the locked files was found to misstate the requirements.
 
 ## Documents
@@ -222,3 +273,4 @@ project's sign-off: only `SIGNOFF PASS` counts as signed off.
 - `doc/metal_eco.rst`, the overflow interrupt as a metal-only change
 - `doc/handoff.rst`, the hand-off views and how they were checked
 - `doc/grade_1ghz.rst`, the 1 GHz grade and how it was closed
+- `doc/low_power.rst`, the low-power revision, its clock gates and power

@@ -44,7 +44,7 @@ own checks and the hand-off views' checks passed on all five.
   The first revision builds from commit 0adcab4 with
   `git worktree add ../altair_map_1ghz_rev1 0adcab4` and
   `make -C ../altair_map_1ghz_rev1 signoff-grade`.
-- Release 1.4 (tag `v1.4`, commit @V14@, which records run r20) adds the
+- Release 1.4 (tag `v1.4`, commit 611d5f3, which records run r20) adds the
   800 MHz part's low-power revision `altair_map_lp`, a base-layer revision
   with the production part's function, outline, pins and macros, and a clock
   gate on each of the 26 macro clock pins that opens only in its port's

@@ -118,22 +118,24 @@ proc facing {inst side} {
   expr {$native eq $side ? "R0" : "MY"}
 }
 
-proc place_column {insts x y side} {
+proc place_column {insts x y side {gap 0.0}} {
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [facing $inst $side] -exact
-    set y [expr {$y + [pitch_above [microns [[$inst getMaster] getHeight]]]}]
+    set y [expr {$y + [pitch_above [microns [[$inst getMaster] getHeight]]] + $gap}]
   }
 }
 
-proc column_height {insts} {
-  set last [lindex $insts end]
-  set height [microns [[$last getMaster] getHeight]]
-  expr {([llength $insts] - 1) * [pitch_above $height] + $height}
+proc column_height {insts {gap 0.0}} {
+  set height 0.0
+  foreach inst [lrange $insts 0 end-1] {
+    set height [expr {$height + [pitch_above [microns [[$inst getMaster] getHeight]]] + $gap}]
+  }
+  expr {$height + [microns [[[lindex $insts end] getMaster] getHeight]]}
 }
 
 # lowest grid position of a column centred on the core, kept inside it
-proc column_y {insts} {
-  set height [column_height $insts]
+proc column_y {insts {gap 0.0}} {
+  set height [column_height $insts $gap]
   set step $::macro_y_pitch
   set low [expr {ceil($::core_y0 / $step - 1e-6) * $step}]
   set high [expr {floor(($::core_y1 - $height) / $step + 1e-6) * $step}]
@@ -152,12 +154,30 @@ if {[llength $banks] != 4 || [llength $stores] != 3 || [llength $histogram] != 8
     [llength $banks], [llength $stores] and [llength $histogram]"
 }
 
-# sample banks, west edge, pins east
-place_column $banks $core_x0 [column_y $banks] east
-
-# forward-metric stores, pins east
-place_column $stores [snap_x [expr {$core_x0 + $store_x}]] [column_y $stores] east
-set store_east [expr {[snap_x [expr {$core_x0 + $store_x}]] + [microns [[[lindex $stores 0] getMaster] getWidth]]}]
+# sample banks and forward-metric stores in columns from the west edge, pins east
+set unused [dict create bank $banks store $stores]
+set store_east $core_x0
+foreach {offset kinds} $west_columns {
+  set column {}
+  foreach kind $kinds {
+    set insts [dict get $unused $kind]
+    if {[llength $insts] == 0} {
+      flow_error "west_columns names more of kind $kind than the design has"
+    }
+    lappend column [lindex $insts 0]
+    dict set unused $kind [lrange $insts 1 end]
+  }
+  set x [snap_x [expr {$core_x0 + $offset}]]
+  place_column $column $x [column_y $column] east
+  foreach inst $column {
+    set store_east [expr {max($store_east, $x + [microns [[$inst getMaster] getWidth]])}]
+  }
+}
+dict for {kind insts} $unused {
+  if {[llength $insts] > 0} {
+    flow_error "west_columns leaves [llength $insts] of kind $kind unplaced"
+  }
+}
 
 # Histogram macros of one track share the cells that feed their write data and
 # take their read data, so the track is the group of four that shares most.
@@ -242,19 +262,34 @@ foreach track $tracks {
 # width is no whole count of sites, so the blocks stand back to back at least a
 # site apart: a smaller gap between their obstructions breaks the spacing rules.
 set hist_width [microns [[[lindex $histogram 0] getMaster] getWidth]]
-set hist_y [column_y [lrange $histogram 0 1]]
+set hist_y [column_y [lrange $histogram 0 1] $histogram_gap]
 set right_edge $core_x1
 set block_gap 0.0
+set channels {}
 foreach track [lreverse $tracks] {
   set east_x [snap_x [expr {$right_edge - $block_gap - $hist_width}]]
   set west_x [snap_x [expr {$east_x - $histogram_channel - $hist_width}]]
-  place_column [lrange $track 0 1] $west_x $hist_y east
-  place_column [lrange $track 2 3] $east_x $hist_y west
+  place_column [lrange $track 0 1] $west_x $hist_y east $histogram_gap
+  place_column [lrange $track 2 3] $east_x $hist_y west $histogram_gap
+  lappend channels [list [expr {$west_x + $hist_width}] $hist_y $east_x \
+    [expr {$hist_y + [column_height [lrange $track 0 1] $histogram_gap]}]]
   set right_edge $west_x
   set block_gap $site_width
 }
 if {$right_edge - $store_east < 2.0 * ($macro_halo + $hold_room_width)} {
   flow_error "the histogram blocks reach the metric stores"
+}
+
+# Where the rows around them are fuller than in the production part, the
+# channels' own cells are held to that part's density, since a channel's
+# routes fill it long before its rows do.
+# The cap stops short of the rows' end caps, which a blockage may not cover.
+if {[llength $histogram_channel_density] > 0} {
+  set inset [expr {$macro_halo + 4.0 * $site_width}]
+  foreach channel [lsort -real -index 0 $channels] density $histogram_channel_density {
+    lassign $channel x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $density
+  }
 }
 
 # taps, with the rows cut back from the macros by the halo

@@ -8,6 +8,14 @@ if {$timing_driven} {
   global_placement -density $place_density
 }
 
+# Detailed placement would take a density cap for a full blockage, so the
+# caps end with global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 report_timing_summary 3_place_global
 report_design_area

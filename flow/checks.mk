@@ -8,6 +8,7 @@ CHECK_ROUTED_LAYOUT = $(BUILD)/pnr/final.def
 CHECK_SYNTH = $(BUILD)/synth/$(DESIGN).v
 CHECK_MODELS = $(wildcard models/*.v)
 CHECK_RTL = design.json $(wildcard rtl/*.sv)
+CHECK_START_TARGET = 48
 
 CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_64x21.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -39,7 +40,7 @@ endef
 # $(call count_cells,DESIGN,LAYOUT,REPORT)
 define count_cells
 python3 scripts/count_cells.py --design $(1) --core $(2) --synth-netlist $(CHECK_SYNTH) \
-	$(addprefix --lef ,$(CHECK_LEFS)) --report $(3)
+	--start-target $(CHECK_START_TARGET) $(addprefix --lef ,$(CHECK_LEFS)) --report $(3)
 endef
 
 # scan shift through every chain

@@ -1,9 +1,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# a grade's own settings, over those above
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# a grade's own settings, over those above, each file over the one before
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings $::env(FLOW_SETTINGS) {
+    source $settings
+  }
 }
 
 set results_dir $::env(PNR_DIR)

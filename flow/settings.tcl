@@ -30,8 +30,16 @@ set frozen_die {168.48 112.32}
 # macro origins sit on multiples of this pitch in y, where rows and M4 tracks coincide
 set macro_y_pitch 2.16
 set macro_halo 1.08
-set store_x 12.0
+# west macro columns: offset from the core's west edge, then the macros south to north
+set west_columns {
+  0.0  {bank bank bank bank}
+  12.0 {store store store}
+}
 set histogram_channel 12.96
+# extra room between the two macros of a histogram column, on the macro grid
+set histogram_gap 0.0
+# highest cell density in each histogram channel, west to east, in percent
+set histogram_channel_density {}
 set hold_room_width 2.16
 set macro_pin_via_layer M5
 set macro_pin_keepout 0.1

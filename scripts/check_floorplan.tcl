@@ -10,6 +10,14 @@ set target_chains 8
 set top_signal_layer M7
 set target_supply_layers {M8 M9}
 set target_supply_pin_layer M9
+set target_die {}
+set target_die_area 0.0
+set target_store_offsets {12.0}
+
+# a derivative's own outline and macro columns, over the figures above
+if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
+  source $::env(CHECK_TARGETS)
+}
 
 set stage $::env(CHECK_STAGE)
 source $::env(CHECK_SETTINGS)
@@ -58,6 +66,14 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 check [expr {abs($die_width / $die_height - $target_aspect_ratio) <= $aspect_tolerance * $target_aspect_ratio}] \
   [format "outline %.2f x %.2f um" $die_width $die_height]
+if {[llength $target_die] == 2} {
+  check [expr {abs($die_width - [lindex $target_die 0]) < 0.001 && abs($die_height - [lindex $target_die 1]) < 0.001}] \
+    [format "outline %.2f x %.2f um is the frozen %.2f x %.2f um" $die_width $die_height {*}$target_die]
+}
+if {$target_die_area > 0} {
+  check [expr {$die_width * $die_height <= $target_die_area}] \
+    [format "die area %.1f um2 within %.1f um2" [expr {$die_width * $die_height}] $target_die_area]
+}
 
 set macros {}
 set cell_area 0.0
@@ -221,7 +237,8 @@ foreach inst $macros {
   if {[[$inst getMaster] getName] eq "fakeram7_64x21"} {
     check [expr {$offset == 0}] "[$inst getName] is flush with the west edge of the core"
   } elseif {[string match *u_detector* [$inst getName]]} {
-    check [expr {abs($offset - 12.0) <= 2.0}] "[$inst getName] stands $offset um from the west edge of the core"
+    set nearest [tcl::mathfunc::min {*}[lmap target $target_store_offsets {expr {abs($offset - $target)}}]]
+    check [expr {$nearest <= 2.0}] "[$inst getName] stands $offset um from the west edge of the core"
   }
 }
 

@@ -231,6 +231,7 @@ include eco.mk
 include metal.mk
 include grade.mk
 include lp.mk
+include compact.mk
 include power_breakdown.mk
 
 FORCE:

@@ -17,6 +17,9 @@
 #   make lp-test-inputs   test_mode and scan_en timed at the shift clock alone
 #   make lp-mutants       mutants of the gates' RTL lines, caught by the bench's runs
 #                         with the wrappers' assertions, or else by lp-compare
+#   make lp-model-case    the workload with the low-power macro models on the RTL
+#                         without assertions, which passes, and on copies with a write
+#                         gate opened without a write or on the inverted clock, which stop
 #   make lp-compare       every bench run on the production RTL and on the
 #                         revision's, outputs and macro accesses compared cycle by cycle
 #   make lp-equiv-production  the production RTL proved equal to the revision's
@@ -112,8 +115,12 @@ $(LP_PNR)/reports/5_place.test_inputs.rpt: $(LP_PNR)/5_place.odb scripts/test_in
 	mv $@.new $@
 	@tail -n 1 $@
 
-# the bench, each run of the design file
-$(LP_DIR)/bench/pass: $(LP_DESIGN) $(ECO_BENCH_MODELS)
+# the bench, each run of the design file, with the macro models that check
+# the gated clock pins as sign-off's runs do
+LP_BENCH_MODELS = $(wildcard models/lp/*.v) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(LP_DIR)/bench/pass: ECO_BENCH_MODELS = $(LP_BENCH_MODELS)
+$(LP_DIR)/bench/pass: $(LP_DESIGN) $(LP_BENCH_MODELS)
 	$(call bench_runs,$(LP_DESIGN))
 
 lp-bench: $(LP_DIR)/bench/pass
@@ -220,8 +227,8 @@ signoff: signoff-lp
 # CI takes the revision's bench, assertions, mutants and comparisons with the
 # production part, and its layout through placement, with its early sign-off
 # checks and the placed netlist's equivalence
-LP_FUNCTION_STEPS = lp-bench lp-gate-open-case lp-gate-shut-case lp-gate-clock-case lp-mutants lp-compare \
-	lp-compare-case lp-equiv-synth lp-equiv-production lp-equiv-production-case
+LP_FUNCTION_STEPS = lp-bench lp-gate-open-case lp-gate-shut-case lp-gate-clock-case lp-mutants lp-model-case \
+	lp-compare lp-compare-case lp-equiv-synth lp-equiv-production lp-equiv-production-case
 LP_CI_STEPS = $(LP_FUNCTION_STEPS) lp-synth lp-place lp-test-inputs lp-early lp-equiv-place
 CI_STEPS += $(LP_CI_STEPS)
 
@@ -309,6 +316,50 @@ $(LP_DIR)/mutants/no_assertions.log: $(LP_BARE_DIR)/design.json scripts/patch_mu
 		echo "every mutant was caught without the assertions" >&2; false; fi
 	test $$(grep -c "^FAIL survived: .* 1'b0 -> 1'b1$$" $@.new) = 3
 	grep "^FAIL survived" $@.new
+	mv $@.new $@
+
+# The low-power macro models, which sign-off's bench and mutant runs take, on
+# the RTL without the assertions as sign-off reads it: the workload passes,
+# and stops with the model's message where a register file's write gate opens
+# whenever the port is open, and where it takes the inverted core clock.
+.PHONY: lp-model-case
+
+lp-model-case: $(addprefix $(LP_CASES)/,model_pass/bench.log model_open/bench.log model_clock/bench.log)
+
+lp_bare_list = $(call design_list,$(1),$(LP_BARE_DIR)/design.json)
+
+# $(call model_files,RTL_DIR) lists the models and the bare tree's files, its
+# RTL taken from RTL_DIR
+define model_files
+printf '%s\n' $(abspath $(LP_BENCH_MODELS) $(subst $(LP_BARE_DIR)/src/rtl/,$(1)/,$(call lp_bare_list,d["files"])) \
+	$(call lp_bare_list,d["bench"]["files"])) > $(@D)/files.f
+endef
+
+$(LP_CASES)/model_pass/bench.log: $(LP_BARE_DIR)/design.json $(LP_BENCH_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call model_files,$(LP_BARE_DIR)/src/rtl)
+	$(SIM_FILES) $(@D)/files.f --top $(call lp_bare_list,[d["bench"]["top"]]) +test=workload > $@.new 2>&1 \
+		|| { tail -n 5 $@.new; false; }
+	grep '^BENCH PASS' $@.new
+	mv $@.new $@
+
+$(LP_CASES)/model_open/bench.log: MODEL_EDIT = s/assign write_open = open & write_enable;/assign write_open = open;/
+$(LP_CASES)/model_open/bench.log: MODEL_MESSAGE = wclk rose at .* with wen_in low
+
+$(LP_CASES)/model_clock/bench.log: MODEL_EDIT = /u_write_gate/,/gated_clk/ s/(clk)/(~clk)/
+$(LP_CASES)/model_clock/bench.log: MODEL_MESSAGE = not a whole core period
+
+$(LP_CASES)/model_%/bench.log: $(LP_BARE_DIR)/design.json $(LP_BENCH_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(LP_BARE_DIR)/src/rtl $(@D)/rtl
+	sed '$(MODEL_EDIT)' $(LP_BARE_DIR)/src/rtl/amap_regfile.sv > $(@D)/rtl/amap_regfile.sv
+	! cmp -s $(LP_BARE_DIR)/src/rtl/amap_regfile.sv $(@D)/rtl/amap_regfile.sv
+	$(call model_files,$(@D)/rtl)
+	if $(SIM_FILES) $(@D)/files.f --top $(call lp_bare_list,[d["bench"]["top"]]) +test=workload > $@.new 2>&1 \
+		&& grep -q '^BENCH PASS' $@.new; then echo "the bench passed the case model_$*" >&2; false; fi
+	grep -m 1 "$(MODEL_MESSAGE)" $@.new
 	mv $@.new $@
 
 # Per-cycle traces of the production and the revision's RTL under every

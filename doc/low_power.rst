@@ -170,7 +170,7 @@ Verification
 ------------
 
 The released bench with both bench series passes unchanged at 1.25 ns
-(``make lp-bench``, 12 runs).
+(``make lp-bench``, 12 runs), with the revision's macro models below.
 The wrappers assert, in every bench run, that each macro clock pin rises in
 exactly the core cycles whose rising edge finds its port enabled or
 ``scan_en`` high.
@@ -186,14 +186,51 @@ differs only while the enables are unknown before the first reset; the
 comparison below catches it.
 
 Sign-off draws its mutants from the RTL without assertions, so a mutant
-that only adds, removes or moves macro clock edges is seen by no run of the
+that only adds, removes or moves macro clock edges was seen by no run of its
 bench, which observes the ports alone.
-Of its 30 drawn mutants it caught 27; beside the survivor of every design,
-the two others are a register file's write enable stuck at 1 in its gate's
-enable and a gate's clock input inverted (runs l02 and l03).
-The project's runs with the assertions catch both: the first is a gate
-opened without an access, and the second moves the macro's edge to the
-falling core edge (``make lp-gate-clock-case``).
+Of its 30 drawn mutants it caught 27 in runs l02 and l03.
+Beside the survivor of every design, the two others were a register file's
+write enable stuck at 1 in its gate's enable and a gate's clock input
+inverted.
+The project's runs with the assertions catch both, the first as a gate
+opened without an access and the second as a macro edge at the falling core
+edge (``make lp-gate-clock-case``).
+
+The revision's sign-off configuration therefore names macro models of its
+own (``models/lp/``), which behave as the production models and also check
+each gated clock pin.
+Every rising edge of a macro clock pin must find its port's enable pin high
+(``ren_in``, ``wen_in`` or ``ce_in``).
+On a register file, a read and a write clock edge less than 16 core periods
+apart must lie a whole number of periods apart, to within a quarter period.
+The period is read from ``+period_ns`` as the bench reads it, and the window
+allows for a simulator that rounds the half period (0.63 ns at 10 ps
+precision).
+A violation stops the run with ``$fatal`` and the model's message.
+A pin is judged only after it has first fallen, because the start values of
+the core clock and of a gate's latch could raise it at time 0, and an edge
+with an unknown clock or enable is not judged.
+The models would fail a correct design while ``scan_en`` is high, because
+every gate then passes every edge, and on the production part, which clocks
+every macro port in every cycle.
+No bench run raises ``scan_en``, and sign-off holds it at 0.
+They are therefore named only by the revision's sign-off configuration,
+``make lp-bench`` and ``make lp-model-case``, and the scan shift check,
+``make lp-mutants`` and ``make lp-compare`` keep the production models.
+
+With the models, sign-off's mutant check catches 29 of the 30 drawn mutants
+and 20 of 20 in control logic, the survivor of every design aside, and no
+run fails without a mutant.
+The write enable stuck at 1 stops on an edge of ``wclk`` with ``wen_in``
+low, and the inverted gate clock on a write edge half a period after a read
+edge.
+Sign-off's netlist simulations pass with the models, from its random starts
+and from all ones.
+``make lp-model-case`` runs the workload with the models on the RTL without
+assertions, which must pass, and on two copies of it, one in which each
+register file's write gate opens whenever the port is open and one in which
+it takes the inverted core clock.
+Each copy must stop with the model's message.
 
 Every bench run is also run on the production RTL and on the revision's,
 with a trace module bound into the top that records each output after both

@@ -101,7 +101,7 @@ Each open item is a row of [tb/pending](tb/pending) with its figure and cause.
 - The interrupt's next states are given by hand by pins, and its CLEAR arm and bench check of bit 2 are loose.
 - Sign-off counts 2 cells removed by the metal-only change that still stand in its layout (a sign-off command item).
 - The grade carries 3,713 hold buffers (g08), and its spare trial needed 0.3 um of clearance at joints (t01).
-- Some low-power mutants are caught only by the trace comparison or the assertions, and the comparison skips scan.
+- One low-power mutant (reset dropped from the stores' open condition) is caught only by the trace comparison, which skips scan and test mode.
 - One mutant survives in every design, argued equivalent in the verification description.
 - A top needs the delivered AXI constraints, and a bridge register at the pins with no wire misses hold.
 - Sign-off's DRC samples 41 of 204 windows, and the four-state reset check takes 0-to-X clocks as edges.

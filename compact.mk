@@ -226,3 +226,34 @@ COMPACT_CI_STEPS = compact-place compact-floorplan-check compact-early compact-e
 CI_STEPS += $(COMPACT_CI_STEPS)
 
 ci: $(COMPACT_CI_STEPS)
+
+# Placement trials of the floorplan, each to global route with its figures,
+# and the low-power revision's own layout beside them. Each trial's settings
+# are read after the derivative's.
+COMPACT_TRIALS = c01 c02 c03 c04 c05 c06
+COMPACT_TRIAL_DIR = $(COMPACT_DIR)/trials
+COMPACT_TRIAL_REFERENCE = $(COMPACT_TRIAL_DIR)/l02
+
+.PHONY: compact-trials $(addprefix compact-trial-,$(COMPACT_TRIALS))
+
+$(addprefix compact-trial-,$(COMPACT_TRIALS)): compact-trial-%: lp-synth
+	$(MAKE) --no-print-directory compact-usage compact-endpoints COMPACT_PNR=$(COMPACT_TRIAL_DIR)/$* \
+		COMPACT_SETTINGS="$(COMPACT_SETTINGS) flow/compact/trials/$*.tcl"
+
+$(COMPACT_TRIAL_REFERENCE)/reports/5_place.usage.rpt: $(LP_PNR)/5_place.odb scripts/route_usage.tcl
+	@mkdir -p $(@D)
+	$(call route_usage,$<,$@) || { tail -n 5 $@.log; false; }
+
+$(COMPACT_TRIAL_REFERENCE)/reports/7_route_global.usage.rpt: $(LP_PNR)/7_route_global.odb scripts/route_usage.tcl
+	@mkdir -p $(@D)
+	$(call route_usage,$<,$@,$(@D)/7_route_global.usage.map) || { tail -n 5 $@.log; false; }
+	cp $(LP_PNR)/reports/7_route_global.congestion.rpt $(LP_PNR)/reports/7_route_global.timing.rpt $(@D)/
+
+compact-trials: $(addprefix compact-trial-,$(COMPACT_TRIALS)) lp-route-global
+	$(MAKE) --no-print-directory $(COMPACT_TRIAL_REFERENCE)/reports/5_place.usage.rpt \
+		$(COMPACT_TRIAL_REFERENCE)/reports/7_route_global.usage.rpt
+	python3 scripts/trial_table.py --reference l02=$(COMPACT_TRIAL_REFERENCE) \
+		$(foreach trial,$(COMPACT_TRIALS),--trial $(trial)=$(COMPACT_TRIAL_DIR)/$(trial)=flow/compact/trials/$(trial).tcl) \
+		> $(COMPACT_TRIAL_DIR)/table.rst.new
+	mv $(COMPACT_TRIAL_DIR)/table.rst.new $(COMPACT_TRIAL_DIR)/table.rst
+	@cat $(COMPACT_TRIAL_DIR)/table.rst

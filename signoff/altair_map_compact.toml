@@ -13,11 +13,11 @@ gds = "$build/compact/pnr/final.gds"
 
 [[macro]]
 name = "fakeram7_64x21"
-model = ["models/fakeram7_64x21.v"]
+model = ["models/lp/fakeram7_64x21.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["models/lp/fakeregfile_128x64.v"]
 
 # modes
 [[mode]]

@@ -1,0 +1,6 @@
+# as c04, with a routing gap through each histogram block
+set west_columns {
+  0.0  {bank bank bank bank}
+  12.0 {store store}
+  24.0 {store}
+}

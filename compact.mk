@@ -17,6 +17,8 @@
 #                              part's pin edges and order
 #   make compact-clock-report  insertion delay, skew and macro clock pins at each corner
 #   make compact-checks        own checks on the placed and routed netlists, floorplan check
+#   make compact-wires         routed wire and vias by layer, beside the low-power revision's
+#   make compact-trials        the floorplan trials to global route, tabulated
 #   make signoff-compact       all of the derivative's checks and its whole sign-off
 #
 # The layout runs the design's own flow scripts in a sub-make, with the
@@ -215,14 +217,14 @@ compact-checks: compact compact-floorplan-check
 COMPACT_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
 
 signoff-compact: compact compact-equiv compact-equiv-place compact-test-inputs compact-views compact-clock-report \
-		compact-checks compact-usage compact-usage-case compact-endpoints
+		compact-checks compact-usage compact-usage-case compact-endpoints compact-wires compact-report-cases
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) $(COMPACT_SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/compact
 
 signoff: signoff-compact
 
 # CI takes the derivative through placement, with its floorplan check, early
 # sign-off checks and the placed netlist's equivalence
-COMPACT_CI_STEPS = compact-place compact-floorplan-check compact-early compact-equiv-place
+COMPACT_CI_STEPS = compact-report-cases compact-place compact-floorplan-check compact-early compact-equiv-place
 CI_STEPS += $(COMPACT_CI_STEPS)
 
 ci: $(COMPACT_CI_STEPS)
@@ -257,3 +259,36 @@ compact-trials: $(addprefix compact-trial-,$(COMPACT_TRIALS)) lp-route-global
 		> $(COMPACT_TRIAL_DIR)/table.rst.new
 	mv $(COMPACT_TRIAL_DIR)/table.rst.new $(COMPACT_TRIAL_DIR)/table.rst
 	@cat $(COMPACT_TRIAL_DIR)/table.rst
+
+# Each case must make its script fail: a usage report with a line that the
+# trial table can't read, and a layout whose NETS section never ends.
+COMPACT_CASES = $(COMPACT_DIR)/cases
+
+.PHONY: compact-report-cases
+
+compact-report-cases: scripts/trial_table.py scripts/wire_by_layer.py
+	@mkdir -p $(COMPACT_CASES)/unread/reports
+	printf '%s\n' 'region x0 y0 x1 y1 cells% M2% M3% M4% M5% M6% M7% M2-M7% peak% over' \
+		'core 1.08 1.08 150.39 99.90 57.2 70.7 61.1 65.0 48.6 63.7 52.7 60.9 111 1' \
+		'west histogram channel 99.30 17.28 112.27 85.44 38.8 n/a' > $(COMPACT_CASES)/unread/reports/5_place.usage.rpt
+	if python3 scripts/trial_table.py --reference case=$(COMPACT_CASES)/unread > $(COMPACT_CASES)/unread.log 2>&1; then \
+		echo "the trial table read a usage report with a broken line" >&2; false; fi
+	grep "line not understood" $(COMPACT_CASES)/unread.log
+	printf '%s\n' 'UNITS DISTANCE MICRONS 1000 ;' 'NETS 1 ;' '- a ( b Y )' '  + ROUTED M2 ( 0 0 ) ( 100 * ) ;' \
+		> $(COMPACT_CASES)/unended.def
+	if python3 scripts/wire_by_layer.py $(COMPACT_CASES)/unended.def > $(COMPACT_CASES)/unended.log 2>&1; then \
+		echo "the wire count read a layout whose NETS section never ends" >&2; false; fi
+	grep "no complete NETS section" $(COMPACT_CASES)/unended.log
+
+# routed signal wire and vias by layer, of the derivative and of the
+# low-power revision beside it
+.PHONY: compact-wires
+
+compact-wires: compact lp
+	$(MAKE) --no-print-directory $(COMPACT_PNR)/reports/final.wires.rpt $(LP_PNR)/reports/final.wires.rpt
+	paste $(LP_PNR)/reports/final.wires.rpt $(COMPACT_PNR)/reports/final.wires.rpt
+
+$(COMPACT_PNR)/reports/final.wires.rpt $(LP_PNR)/reports/final.wires.rpt: %/reports/final.wires.rpt: %/final.def \
+		scripts/wire_by_layer.py
+	python3 scripts/wire_by_layer.py $< > $@.new || { cat $@.new; false; }
+	mv $@.new $@

@@ -493,3 +493,80 @@ series was written, and each finding changed the plan or the limits.
        error (exit 2), run l02. Sign-off's power, drop and goals on the
        routed revision, run l02: 77.02 mW, 1.29% VDD, 1.05% VSS, goal
        figure 27.02 mW.
+
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative was reviewed before the first trial, and
+each finding changed the plan; the first was adopted in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-28
+     - adopted in part
+     - The plan derived the outline by the released formula, which solves
+       for 48% starting utilization. At 48% the die is about 18,907 um2,
+       24% over the slot, which starts at 59.6%, and the floorplan check
+       held 48%. The 48% was also read as a requirement that the derivative
+       relaxes.
+     - The outline is set directly as the largest 3:2 outline on the grids
+       inside the slot, 151.47 x 100.98 um, and frozen in the derivative's
+       settings; its floorplan check holds its own outline, die area,
+       starting utilization and store columns. Not adopted: the 48% stays
+       the released parts' outline, and the derivative is a part of its own
+       whose smaller slot is stated as its own target in its own limits.
+     - The derivative's floorplan check on its placed layout (``make
+       compact-floorplan-check``, in CI) and sign-off's ``die_area_um2``
+       goal on the routed derivative, run c07: 15,295 um2, at most 15,300.
+   * - DR-29
+     - serious
+     - Track 0's channel routed at nearly all of its capacity while its
+       rows were 40% full. At the derivative's density the placer fills the
+       channel rows further and their nets overflow the channel, so every
+       trial fails its own no-overflow gate there.
+     - Each histogram channel's cells are capped at the production part's
+       placed density during global placement, and every trial reports
+       each channel's density and global-route use.
+     - Runs c01 and c02: without the caps track 1's channel was placed 43.4%
+       full (29.5% released) and global route overflowed 15 grid cells, 6
+       of them in track 0's channel; with them the channels were 36.0% and
+       28.0% full and one cell remained, at a pin edge. Run c07: 35.9% and
+       27.9%.
+   * - DR-30
+     - minor
+     - The centre's density was understated: with the channels held at
+       their released density the other cells fill about 61% of their room,
+       not 57%, and the track use near the ACS arrays rises from 28 to 32% to
+       about 40 to 46%.
+     - The routing risk is stated at 61% and 40 to 46%.
+     - The trials' congestion maps and global-route use near the ACS
+       arrays, runs c01 to c06: the arrays' areas 59 to 64% full of cells
+       after placement, as in run l02 (64.0% and 61.1%), and their
+       global-route use over M2 to M7 58.7 to 61.4% against 56.7 and 58.9%
+       in run l02, on the router's own capacity figures.
+   * - DR-31
+     - minor
+     - The congestion baseline was an early run of the closed design,
+       before the late change, the interrupt and the 26 macro gates, 22 of
+       which stand at the two hot spots.
+     - The baseline is the low-power revision's own global route (run l02).
+     - The trial table of runs c01 to c06 (``make compact-trials``), with
+       run l02's core, channel and store-pin use in its first row.
+   * - DR-32
+     - minor
+     - "Within about 5% of the period" read as an allowance accepts the
+       histogram loop at -60 ps at placement, while the late change closed
+       it with only +40.9 ps after routing.
+     - Placed setup slack of at least 0 ps at SS on the ACS loops and the
+       histogram loop before detailed routing starts.
+     - The trials' placed timing by logic group, runs c01 to c06: the ACS
+       arrays +116.7 ps and the histogram loop +185.7 ps at least. Sign-off
+       setup at SS on the routed derivative, run c07: +134.4 ps.

@@ -411,3 +411,73 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 / 5,834 / 5,997 / 5,838 um2
      - `r20 release 1.4 <r20_release_1_4.rst>`_
+   * - c01
+     - c2afd4b
+     - compact derivative trial to global route: one store above the banks, channels free
+     - +79.4 / +226.2 (after global route)
+     - 0
+     - +20.0
+     - 15
+     - not routed
+     - 5,941 um2 with taps
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c02
+     - c2afd4b
+     - compact trial: channel densities capped
+     - +123.4 / +208.6 (after global route)
+     - 0
+     - +20.0
+     - 1
+     - not routed
+     - 5,942 um2 with taps
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c03
+     - c2afd4b
+     - compact trial: the single store below the banks
+     - +115.7 / +207.9 (after global route)
+     - 0
+     - +20.0
+     - 3
+     - not routed
+     - 5,918 um2 with taps
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c04
+     - c2afd4b
+     - compact trial: the stores in two columns of their own
+     - +149.9 / +216.4 (after global route)
+     - 0
+     - +20.0
+     - 2
+     - not routed
+     - 5,914 um2 with taps
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c05
+     - c2afd4b
+     - compact trial: as c02 with a routing gap through each histogram block, chosen
+     - +93.9 / +175.9 (after global route)
+     - 0
+     - +20.0
+     - 1 (one track over the planning capacity, tracks free)
+     - not routed
+     - 5,959 um2 with taps
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c06
+     - c2afd4b
+     - compact trial: as c04 with the gap
+     - +102.5 / +179.7 (after global route)
+     - 0
+     - +20.0
+     - 4
+     - not routed
+     - 5,947 um2 with taps
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c07
+     - 5c0fdc5 layout, c2afd4b sign-off
+     - compact derivative, whole sign-off, SIGNOFF PASS, record row written
+     - +134.4 / in the func worst slack
+     - 0
+     - +18.2
+     - 1 at global route, as c05
+     - 0
+     - 5,876 um2
+     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_

@@ -1,17 +1,32 @@
 Altair-MAP hand-off views
 =========================
 
-Altair-MAP is delivered to the SoC as a hardened block, in two versions: the
-closed design and the late change taken on it as an ECO.
+Altair-MAP is delivered to the SoC as a hardened block.
 ``make views`` writes the closed design's views into ``build/views`` from its
 final layout, after the clock tree, routing and extraction, and then reads
 them back as a top would.
-``make eco-views`` does the same for the late change's layout into
-``build/eco/views``.
-``make signoff`` builds both.
-Every view names the block ``altair_map``, and the two sets have the same
-ports, outline and pins.
+Each other part writes its own set the same way into its build folder
+(``make eco-views``, ``metal-views``, ``grade-views``, ``lp-views`` and
+``compact-views``), with files named after the part, such as
+``altair_map_lp.lef`` and ``altair_map_compact_func_slow.lib``.
+``make signoff`` builds them all.
 None of these files is committed.
+
+Every view names the block ``altair_map``.
+All parts but the compact derivative have the same ports, outline and pins,
+so any of them stands in for another at a top.
+The late change and the interrupt keep the closed layout's pins, which
+sign-off's frozen check holds, and the 1 GHz grade's and the low-power
+revision's abstracts are checked equal to the production part's pin for
+pin.
+The compact derivative (``altair_map_compact``) is made for a smaller slot,
+and is no drop-in part for the others.
+Its abstract is 151.47 x 100.98 um against 168.48 x 112.32 um, with the same
+pins on the same edges in the same order at other coordinates.
+An integrator tells the two abstracts apart by the file name and by the
+``SIZE`` line of the macro, and the timing models by their library names
+(``altair_map_compact_func_slow`` against ``altair_map_func_slow``).
+A top must not read both, since they define the same cell.
 
 Views
 -----

@@ -232,7 +232,7 @@ ci: $(COMPACT_CI_STEPS)
 # Placement trials of the floorplan, each to global route with its figures,
 # and the low-power revision's own layout beside them. Each trial's settings
 # are read after the derivative's.
-COMPACT_TRIALS = c01 c02 c03 c04 c05 c06
+COMPACT_TRIALS = c01 c02 c03 c04 c05 c06 c07
 COMPACT_TRIAL_DIR = $(COMPACT_DIR)/trials
 COMPACT_TRIAL_REFERENCE = $(COMPACT_TRIAL_DIR)/l02
 

@@ -17,7 +17,7 @@ in its own limits (DR-28).
    :width: 400
    :alt: routed layout of the compact derivative
 
-The picture is the routed derivative from run c07.
+The picture is the routed derivative from run c08.
 
 Budget
 ------
@@ -42,8 +42,8 @@ cells with scan flops, macros     5,435.1 um2, 3,336.7 um2   the same
 starting utilization              47.9%                      59.5%
 room for cells outside the        13,174 um2                 9,652 um2
 macros, keep-outs and taps
-cells placed and routed           5,838 um2, 44% of the      5,876 um2, 61% of the
-                                  room (run l02)             room (run c07)
+cells placed and routed           5,838 um2, 44% of the      5,875 um2, 61% of the
+                                  room (run l02)             room (run c08)
 ================================  =========================  ==========================
 
 The room for cells is the global placer's free area (run l02, and run c01,
@@ -58,8 +58,8 @@ column                            macros, south to north          height
 ================================  ==============================  ==========
 west edge of the core             four sample banks, one store    85.44 um
 14.04 um from the west edge       two stores                      68.16 um
-each histogram block, two         two histogram macros with a     70.32 um
-columns                           2.16 um gap
+each histogram block, two         two histogram macros with a     72.48 um
+columns                           4.32 um gap
 ================================  ==============================  ==========
 
 The pins keep their spans as fractions of each edge, so the pitch falls with
@@ -99,7 +99,7 @@ store 0                              1.08, 60.48       pins east
 stores 1 and 2                       15.12, 17.28 and  pins east
                                      51.84
 histogram track 0, west pair         90.94, 15.12 and  pins east
-(macros 0 and 1)                     51.84
+(macros 0 and 1)                     54.00
 histogram track 0, east pair         112.27            pins west
 (macros 4 and 5)
 histogram track 1, west pair         120.69            pins east
@@ -120,20 +120,21 @@ The placer fills a capped channel to about 0.43 of the limit, and the
 repairs after it add 2 to 4 points, so the limits are 87% and 58%.
 Detailed placement would take such a blockage for a full one, so it is
 removed after global placement.
-The derivative's channels end at 35.9% and 27.9% after placement.
+The derivative's channels end at 36.2% and 28.5% after placement.
 
-The two macros of each histogram column stand 2.16 um further apart than in
-the released parts, which leaves a 3.12 um routing gap through the middle of
+The two macros of each histogram column stand 4.32 um further apart than in
+the released parts, which leaves a 5.28 um routing gap through the middle of
 each block.
 The routes that join the two tracks' channels cross the blocks on M6 above
-the macros and crowd the macros' pin edges, and with the gap the tightest
-area fell from 101% to 97% of what detailed routing can fill (runs c02
-and c05).
+the macros and crowd the macros' pin edges.
+A gap of 2.16 um took the tightest area from 101% to 97% of what detailed
+routing can fill, but left one edge over the router's planning capacity
+(runs c02 and c05), and the wider gap left none (run c07).
 
 The area comes out of the centre and the empty corners.
 The centre between the stores' hold strip and the histogram blocks is 63 um
 wide, against 82 um in the released parts.
-The ACS arrays' areas are 60% and 63% full after placement (run c05), about
+The ACS arrays' areas are 58% and 63% full after placement (run c07), about
 as full as in the released layout (64% and 61%, run l02), and the rest of
 the centre fills up to them.
 Taps, keep-outs, the pin strips, the power grid, the spare cells and their
@@ -151,33 +152,28 @@ slack at SS on the ACS arrays and the histogram loop (at least 0 ps before
 detailed routing, DR-32), the channel densities, the global router's use of
 the channels, the store pins and the ACS arrays beside the low-power
 revision's own layout (DR-31), the store nets' wire, overflow and the
-congestion map (``make compact-trials``, runs c01 to c06).
+congestion map (``make compact-trials``, runs c01 to c07).
 
 Every arrangement met the placed slack gate by more than 110 ps, so the
 wire and the routes decided.
 Without the caps the channels overflowed (c01).
 With them, the arrangement with one store above the banks had the shortest
-store nets, 5,540 um against 6,887 um in the released layout and up to
-6,918 um with the stores in two columns of their own, and with the gap the
-lowest tightest area (c05).
+store nets, 5,374 um with the wider gap against 6,887 um in the released
+layout and up to 6,918 um with the stores in two columns of their own.
 Putting the single store below the banks (c03) or the stores in columns of
 their own (c04, c06) gained ACS slack but lengthened the store nets and
 added overflow.
-
-The chosen floorplan ends global routing with one gcell edge on M6, at the
-east block's west pair, one track over the router's planning capacity
-(75% of the tracks) while tracks are free on it, and no edge short of
-tracks.
-The router stops there by design (GRT-9010), and more rounds change
-nothing.
-Detailed routing then ended with no violation.
-The edge carries nets that join the two tracks' channels.
+Each arrangement with the caps left one to four grid edges over the
+router's planning capacity (75% of the tracks), all at the histogram
+blocks' pin edges, until the gap through the blocks was widened to 4.32 um
+(c07), which global routing finished with no overflow.
+That floorplan was taken to detailed routing (run c08).
 
 .. image:: images/compact_route_use.png
    :width: 400
    :alt: global router's use of the derivative's grid cells
 
-The map gives each grid cell's use over M2 to M7 at global route (run c07),
+The map gives each grid cell's use over M2 to M7 at global route (run c08),
 blue to yellow up to 80%, orange to 90%, red above and white over the
 capacity.
 Above the macros only M5 to M7 are open, so they read fuller.
@@ -216,43 +212,44 @@ Figures are sign-off's, the clock report's and the cell count's on the
 routed layout of each part.
 
 ================================  ===========================  ===========================
-figure                            low-power revision (l02)     compact derivative (c07)
+figure                            low-power revision (l02)     compact derivative (c08)
 ================================  ===========================  ===========================
 die                               168.48 x 112.32 um,          151.47 x 100.98 um,
                                   18,923.7 um2                 15,295.4 um2
 core                              18,321.8 um2                 14,754.8 um2
 utilization, start and routed     47.9%, 50.1%                 59.5%, 62.4%
 cells                             33,777 after synthesis,      33,777 after synthesis,
-                                  38,362 routed                38,855 routed
-cell area                         5,838.3 um2                  5,875.6 um2
-setup, func SS                    +157.4 ps                    +134.4 ps
-hold, FF                          +16.0 ps func                +18.2 ps
-insertion, core and AXI (SS)      247.6 ps, 239.5 ps           251.3 ps, 247.0 ps
-skew, core and AXI (SS)           24.6 ps, 3.9 ps              19.3 ps, 5.2 ps
-macro read-to-write pin skew      0.09 ps at most              0.33 ps at most
-power at TT, workload             77.02 mW, 27.02 mW           77.23 mW, 27.23 mW
+                                  38,362 routed                38,872 routed
+cell area                         5,838.3 um2                  5,875.0 um2
+setup, func SS                    +157.4 ps                    +125.7 ps
+hold, func and shift FF           +16.0 ps, +15.5 ps           +17.3 ps, +17.3 ps
+insertion, core and AXI (SS)      247.6 ps, 239.5 ps           247.5 ps, 239.6 ps
+skew, core and AXI (SS)           24.6 ps, 3.9 ps              23.8 ps, 6.4 ps
+macro read-to-write pin skew      0.09 ps at most              0.77 ps at most
+power at TT, workload             77.02 mW, 27.02 mW           77.20 mW, 27.20 mW
 static drop                       1.29% VDD, 1.05% VSS         1.30% VDD, 1.05% VSS
-routed signal wire                249,419 um                   266,579 um
+global-route overflow             0                            0
+routed signal wire                249,419 um                   265,631 um
 DRC                               0                            0
 ================================  ===========================  ===========================
 
-Wire and vias by layer come from the routed DEF (``scripts/wire_by_layer.py``).
+Wire and vias by layer come from the routed DEF (``make compact-wires``).
 
 =======  ===========  ===========  ============  ============
-layer    wire l02     wire c07     vias l02      vias c07
+layer    wire l02     wire c08     vias l02      vias c08
          (um)         (um)         (from layer)  (from layer)
 =======  ===========  ===========  ============  ============
-M1       \-           \-           121,076       121,874
-M2       36,428       36,935       149,996       151,822
-M3       71,745       70,402       46,691        46,249
-M4       52,751       58,493       18,124        18,909
-M5       42,667       43,305       7,423         8,784
-M6       31,573       41,439       3,127         3,714
-M7       14,254       16,004       \-            \-
-total    249,419      266,579      346,437       351,352
+M1       \-           \-           121,076       122,117
+M2       36,428       37,793       149,996       152,033
+M3       71,745       70,446       46,691        47,475
+M4       52,751       58,310       18,124        19,657
+M5       42,667       43,876       7,423         8,855
+M6       31,573       39,874       3,127         3,718
+M7       14,254       15,333       \-            \-
+total    249,419      265,631      346,437       353,855
 =======  ===========  ===========  ============  ============
 
-The smaller die adds 7% of wire, most of it on M6 and M4, where the routes
+The smaller die adds 6.5% of wire, most of it on M6 and M4, where the routes
 that cross the histogram blocks and the narrower centre go round.
 
 Verification

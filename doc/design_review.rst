@@ -525,7 +525,7 @@ each finding changed the plan; the first was adopted in part.
        whose smaller slot is stated as its own target in its own limits.
      - The derivative's floorplan check on its placed layout (``make
        compact-floorplan-check``, in CI) and sign-off's ``die_area_um2``
-       goal on the routed derivative, run c07: 15,295 um2, at most 15,300.
+       goal on the routed derivative, run c08: 15,295 um2, at most 15,300.
    * - DR-29
      - serious
      - Track 0's channel routed at nearly all of its capacity while its
@@ -538,8 +538,10 @@ each finding changed the plan; the first was adopted in part.
      - Runs c01 and c02: without the caps track 1's channel was placed 43.4%
        full (29.5% released) and global route overflowed 15 grid cells, 6
        of them in track 0's channel; with them the channels were 36.0% and
-       28.0% full and one cell remained, at a pin edge. Run c07: 35.9% and
-       27.9%.
+       28.0% full and one edge remained over the router's planning
+       capacity, at a pin edge; with a 4.32 um routing gap through the
+       histogram blocks none remained (run c07). Run c08: 36.2% and 28.5%,
+       no overflow.
    * - DR-30
      - minor
      - The centre's density was understated: with the channels held at
@@ -548,7 +550,7 @@ each finding changed the plan; the first was adopted in part.
        about 40 to 46%.
      - The routing risk is stated at 61% and 40 to 46%.
      - The trials' congestion maps and global-route use near the ACS
-       arrays, runs c01 to c06: the arrays' areas 59 to 64% full of cells
+       arrays, runs c01 to c07: the arrays' areas 58 to 64% full of cells
        after placement, as in run l02 (64.0% and 61.1%), and their
        global-route use over M2 to M7 58.7 to 61.4% against 56.7 and 58.9%
        in run l02, on the router's own capacity figures.
@@ -558,7 +560,7 @@ each finding changed the plan; the first was adopted in part.
        before the late change, the interrupt and the 26 macro gates, 22 of
        which stand at the two hot spots.
      - The baseline is the low-power revision's own global route (run l02).
-     - The trial table of runs c01 to c06 (``make compact-trials``), with
+     - The trial table of runs c01 to c07 (``make compact-trials``), with
        run l02's core, channel and store-pin use in its first row.
    * - DR-32
      - minor
@@ -567,6 +569,8 @@ each finding changed the plan; the first was adopted in part.
        it with only +40.9 ps after routing.
      - Placed setup slack of at least 0 ps at SS on the ACS loops and the
        histogram loop before detailed routing starts.
-     - The trials' placed timing by logic group, runs c01 to c06: the ACS
-       arrays +116.7 ps and the histogram loop +185.7 ps at least. Sign-off
-       setup at SS on the routed derivative, run c07: +134.4 ps.
+     - The trials' placed timing by logic group, runs c01 to c07: the ACS
+       arrays +116.7 ps and the histogram loop +185.7 ps at least, and
+       +126.2 ps and +243.1 ps in the chosen floorplan (c07), which global
+       routing finished with no overflow. Sign-off setup at SS on the routed
+       derivative, run c08: +125.7 ps.

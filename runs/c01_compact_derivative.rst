@@ -1,17 +1,18 @@
-c01 to c07 the compact derivative's floorplan and layout
+c01 to c08 the compact derivative's floorplan and layout
 ========================================================
 
 The compact derivative ``altair_map_compact`` lays the low-power revision's
 synthesis netlist out in a 151.47 x 100.98 um outline.
-Runs c01 to c06 are floorplan trials, each laid out to global route at
-commit c2afd4b by ``make compact-trials THREADS=4`` (6 minutes in all), with
-the trial's settings read after the derivative's
-(``flow/compact/trials/``).
-Run c07 is the chosen floorplan to the routed layout at 8 threads (commit
-5c0fdc5, 72 seconds) and its whole sign-off run with ``--record`` (commit
-c2afd4b).
-The trials were first run one at a time while the scripts were written, and
-then again from the committed scripts, with the same figures.
+Runs c01 to c07 are floorplan trials, each laid out to global route by
+``make compact-trials``, with the trial's settings read after the
+derivative's (``flow/compact/trials/``).
+Runs c01 to c06 were made at commit c2afd4b at 4 threads (6 minutes in
+all), and all seven again at the commit that chose c07, at 3 threads, with
+the same figures for the first six.
+Run c08 is the chosen floorplan to the routed layout at 8 threads (90
+seconds) and ``make signoff-compact`` with ``--record`` at the same commit.
+The first six trials were also run one at a time while the scripts were
+written, with the same figures.
 
 Trials
 ------
@@ -47,9 +48,14 @@ into two columns of their own east of the banks.
 Both gave the ACS arrays more slack but longer store nets and more
 overflow.
 Run c05 adds a 2.16 um gap between the two macros of each histogram
-column; its tightest area fell from 101% to 97% and its store nets were the
-shortest.
+column; its tightest area fell from 101% to 97% and its store nets were
+shorter, but one edge stayed over.
 Run c06 is c04 with the gap.
+Run c07 widens the gap to 4.32 um, and global routing finished with no
+overflow::
+
+    Total          1814660        468016           25.79%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (111.7, 51.3) (114.0, 53.6) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 Global placement with the router's congestion estimate was also tried on
 c02, and changed nothing, since the estimate stayed below the target
@@ -147,8 +153,7 @@ at SS, and the placed figures are after placement repair.
      - 101
      - +149.9 / +20.0
    * - c05
-     - as c02, with a routing gap through each histogram block: the chosen
-       floorplan
+     - as c02, with a 2.16 um routing gap through each histogram block
      - +116.7
      - +185.7
      - 35.9 / 27.9
@@ -161,7 +166,7 @@ at SS, and the placed figures are after placement repair.
      - 97
      - +93.9 / +20.0
    * - c06
-     - as c04, with a routing gap through each histogram block
+     - as c04, with a 2.16 um routing gap through each histogram block
      - +163.3
      - +246.0
      - 36.0 / 28.3
@@ -173,23 +178,42 @@ at SS, and the placed figures are after placement repair.
      - 4
      - 97
      - +102.5 / +20.0
+   * - c07
+     - as c02, with a 4.32 um routing gap through each histogram block: the
+       chosen floorplan
+     - +126.2
+     - +243.1
+     - 36.2 / 28.5
+     - 60.9
+     - 59.2 / 57.1
+     - 53.7
+     - 60.1 / 59.4
+     - 5,374
+     - 0
+     - 99
+     - +105.4 / +20.0
 
 Every trial met the gate of DR-32 with more than 110 ps on the ACS arrays
-and 185 ps on the histogram loop, so the routes decided, and c05 was kept.
-Its one remaining edge is one track over the planning capacity of 75% of
-the tracks on M6, at the lower macro of track 1's west pair, and carries
+and 185 ps on the histogram loop, so the routes decided.
+The edge left over in c05 was one track over the planning capacity of 75%
+of the tracks on M6, at the lower macro of track 1's west pair, and carried
 eight nets, five of which join the two channels (a histogram read bit, a
 shared decode and two hold buffers among them).
-No edge was short of tracks, so detailed routing started with that edge
-over the planning capacity; the gate of no overflow is met only in that
-reading, and the item stays open.
+Every capped trial's overflow lay at such pin edges of the histogram
+blocks, so the gap through the blocks was widened, and c07 was kept: no
+overflow, the shortest store nets and more placed slack than c05 on both
+loops.
+A first layout of c05 was also routed and signed off (SIGNOFF PASS, record
+row written at commit c2afd4b, setup +134.4 ps) before c07 replaced it, and
+its row was written again by run c08.
 
-c07, the chosen floorplan routed and signed off
+c08, the chosen floorplan routed and signed off
 -----------------------------------------------
 
 Detailed routing ended with no violation and no antenna violation.
-The whole sign-off run passed every check and wrote the derivative's
-record row::
+``make signoff-compact`` ran the derivative's own checks and a whole
+sign-off run, which passed every check and wrote the derivative's record
+row::
 
     PASS  slack        36 of 36 items passed
     PASS  ir           2 of 2 items passed
@@ -199,38 +223,43 @@ record row::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS altair_map_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-An earlier whole run at commit 5c0fdc5, before the derivative took the
-low-power macro models, passed every check but ``record`` with 27 of 30
-mutants caught; with the models it catches 29 of 30.
+The views and the clock report in that build had been kept from c05's
+layout, since the sub-make holds the layout files as old, so they were
+deleted and written again from c08's layout; the figures below are those.
+A clean checkout writes them from its own layout.
+Sign-off's mutant check caught 29 of 30 with the low-power macro models; an
+earlier run of c05's layout before the derivative took them caught 27.
 
 =============================================  ==============  ==============
-figure                                         l02             c07
+figure                                         l02             c08
 =============================================  ==============  ==============
 die                                            18,923.7 um2    15,295.4 um2
 utilization, start and routed                  47.9%, 50.1%    59.5%, 62.4%
-cells routed, cell area                        38,362,         38,855,
-                                               5,838.3 um2     5,875.6 um2
-setup slack, func, SS                          +157.4 ps       +134.4 ps
-hold slack, func and shift, FF                 +16.0, +15.5    +18.2, +18.2
+cells routed, cell area                        38,362,         38,872,
+                                               5,838.3 um2     5,875.0 um2
+setup slack, func, SS                          +157.4 ps       +125.7 ps
+hold slack, func and shift, FF                 +16.0, +15.5    +17.3, +17.3
                                                ps              ps
-core_clk insertion and skew, SS                247.6, 24.6 ps  251.3, 19.3 ps
-axi_clk insertion and skew, SS                 239.5, 3.9 ps   247.0, 5.2 ps
-read-to-write macro pin skew, worst            0.09 ps         0.33 ps
-power at TT, workload                          77.02, 27.02    77.23, 27.23
+core_clk insertion and skew, SS                247.6, 24.6 ps  247.5, 23.8 ps
+axi_clk insertion and skew, SS                 239.5, 3.9 ps   239.6, 6.4 ps
+read-to-write macro pin skew, worst            0.09 ps         0.77 ps
+power at TT, workload                          77.02, 27.02    77.20, 27.20
                                                mW              mW
 static drop, VDD and VSS                       1.29%, 1.05%    1.30%, 1.05%
-routed signal wire                             249,419 um      266,579 um
-vias                                           346,437         351,352
+global-route overflow                          0               0
+routed signal wire                             249,419 um      265,631 um
+vias                                           346,437         353,855
 DRC                                            0               0
 =============================================  ==============  ==============
 
-The worst setup path is the forward ACS loop
-(``u_detector.u_forward_acs.metric[40]`` to ``metric[20]``), and the
-worst hold path runs from the window writer's sample register to a bank's
-write data at FF.
+The worst setup path runs from the backward branch metrics into the
+backward ACS array
+(``u_detector.u_backward_branch.branch_metric[392]`` to
+``u_detector.u_backward_acs.metric[140]``), and the worst hold path is a
+scan input in the LLR unit at FF.
 The clock report passed at SS, TT and FF, and the own checks passed:
 scan shift and reset from X on the placed and routed netlists, the cell
-count (SLVT 1.3%, starting utilization 59.45% against the derivative's
+count (SLVT 1.2%, starting utilization 59.45% against the derivative's
 59.5%), the floorplan check with the derivative's outline and store
 columns, the test inputs at the shift clock, and the hand-off views (81
 view checks, the abstract's 150 signal pins on the production part's edges

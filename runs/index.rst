@@ -420,7 +420,7 @@ A record of each run stands beside this table.
      - 15
      - not routed
      - 5,941 um2 with taps
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c02
      - c2afd4b
      - compact trial: channel densities capped
@@ -430,7 +430,7 @@ A record of each run stands beside this table.
      - 1
      - not routed
      - 5,942 um2 with taps
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c03
      - c2afd4b
      - compact trial: the single store below the banks
@@ -440,7 +440,7 @@ A record of each run stands beside this table.
      - 3
      - not routed
      - 5,918 um2 with taps
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c04
      - c2afd4b
      - compact trial: the stores in two columns of their own
@@ -450,34 +450,44 @@ A record of each run stands beside this table.
      - 2
      - not routed
      - 5,914 um2 with taps
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c05
      - c2afd4b
-     - compact trial: as c02 with a routing gap through each histogram block, chosen
+     - compact trial: as c02 with a 2.16 um routing gap through each histogram block; also routed and signed off once, SIGNOFF PASS
      - +93.9 / +175.9 (after global route)
      - 0
      - +20.0
      - 1 (one track over the planning capacity, tracks free)
-     - not routed
+     - not routed in the trial
      - 5,959 um2 with taps
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c06
      - c2afd4b
-     - compact trial: as c04 with the gap
+     - compact trial: as c04 with the 2.16 um gap
      - +102.5 / +179.7 (after global route)
      - 0
      - +20.0
      - 4
      - not routed
      - 5,947 um2 with taps
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c07
-     - 5c0fdc5 layout, c2afd4b sign-off
-     - compact derivative, whole sign-off, SIGNOFF PASS, record row written
-     - +134.4 / in the func worst slack
+     - the commit that chose it
+     - compact trial: as c02 with a 4.32 um gap, chosen
+     - +105.4 / +209.7 (after global route)
      - 0
-     - +18.2
-     - 1 at global route, as c05
+     - +20.0
      - 0
-     - 5,876 um2
-     - `c01 to c07 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+     - not routed
+     - 5,958 um2 with taps
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - c08
+     - as c07
+     - compact derivative, make signoff-compact, SIGNOFF PASS, record row written
+     - +125.7 / in the func worst slack
+     - 0
+     - +17.3
+     - 0 at global route
+     - 0
+     - 5,875 um2
+     - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_

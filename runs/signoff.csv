@@ -32,19 +32,19 @@ altair_map_1ghz,wire_length_um,249378
 altair_map_compact,bench_pairs_per_64_cycles,48
 altair_map_compact,bench_workload_end_ns,13820
 altair_map_compact,bench_workload_start_ns,983
-altair_map_compact,cell_area_um2,5875.57
+altair_map_compact,cell_area_um2,5875.03
 altair_map_compact,core_area_um2,14754.8
 altair_map_compact,die_area_um2,15295.4
 altair_map_compact,excepted_endpoints,0
 altair_map_compact,exceptions,4
-altair_map_compact,hold_slack_ns,0.018151
+altair_map_compact,hold_slack_ns,0.017258
 altair_map_compact,period_ns,1.25
-altair_map_compact,power_mw,77.2272
-altair_map_compact,setup_slack_ns,0.13438
+altair_map_compact,power_mw,77.1984
+altair_map_compact,setup_slack_ns,0.125716
 altair_map_compact,synth_cells,33777
-altair_map_compact,timed_endpoints,29801
-altair_map_compact,wire_length_um,266579
-altair_map_compact,workload_power_mw,27.2272
+altair_map_compact,timed_endpoints,29805
+altair_map_compact,wire_length_um,265631
+altair_map_compact,workload_power_mw,27.1984
 altair_map_eco,bench_pairs_per_64_cycles,48
 altair_map_eco,bench_workload_end_ns,13820
 altair_map_eco,bench_workload_start_ns,983

@@ -13,7 +13,7 @@ set west_columns {
 
 # A routing gap through the middle of each histogram block, where the routes
 # across the blocks crowd the pin edges.
-set histogram_gap 2.16
+set histogram_gap 4.32
 
 # Each histogram channel's cells are held to the production part's placed
 # density (39.6 and 29.5 %, run l02). Global placement fills a capped channel

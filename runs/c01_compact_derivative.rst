@@ -7,10 +7,11 @@ Runs c01 to c07 are floorplan trials, each laid out to global route by
 ``make compact-trials``, with the trial's settings read after the
 derivative's (``flow/compact/trials/``).
 Runs c01 to c06 were made at commit c2afd4b at 4 threads (6 minutes in
-all), and all seven again at the commit that chose c07, at 3 threads, with
-the same figures for the first six.
+all), and all seven again at commit f2c38a7, which chose c07, at 3 threads,
+with the same figures for the first six.
 Run c08 is the chosen floorplan to the routed layout at 8 threads (90
-seconds) and ``make signoff-compact`` with ``--record`` at the same commit.
+seconds) and ``make signoff-compact`` with ``--record``, at the same
+commit.
 The first six trials were also run one at a time while the scripts were
 written, with the same figures.
 

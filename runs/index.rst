@@ -472,7 +472,7 @@ A record of each run stands beside this table.
      - 5,947 um2 with taps
      - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
    * - c07
-     - the commit that chose it
+     - f2c38a7
      - compact trial: as c02 with a 4.32 um gap, chosen
      - +105.4 / +209.7 (after global route)
      - 0

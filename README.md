@@ -24,7 +24,7 @@ every release's commit as well as its tag, runs and changes.
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted parasitics.
 The columns are from runs r10 (commit 3687979), r11 (commit a0fe159 on r10's
 layout), r17 (commit 3ea39e7, on the late change's layout as r17 rebuilt it),
-g08 (commit 50e6d09), l02 (commit 0f049c1) and c08 (commit COMPACT_COMMIT),
+g08 (commit 50e6d09), l02 (commit 0f049c1) and c08 (commit f2c38a7),
 and runs r12 to r21 gave the same figures again from clean checkouts for the
 designs that each had.
 

@@ -36,6 +36,8 @@ late change    none        \-       r11    a0fe159, on       ``altair_map_eco``
                                                              interrupt, ``altair_map_1ghz``
                                                              (second revision)
 1.4            v1.4        611d5f3  r20    22be39a           the above, ``altair_map_lp``
+1.5            v1.5        see the  r21    a2cf9f2           the above,
+                           README                            ``altair_map_compact``
 =============  ==========  =======  =====  ================  =================================
 
 Runs r12 to r20 rebuilt the designs from clean checkouts and gave the same
@@ -194,3 +196,32 @@ from them at every corner (run l02, commit 0f049c1).
 With the synthesis cell on the register leaves' net they came 80 to 105 ps
 late (run l01, commit 2d53ea2).
 The drop's macro allowance stands in the locked limits (DR-27).
+
+Release 1.5
+-----------
+
+Release 1.5 (tag ``v1.5``) adds the compact derivative
+``altair_map_compact`` (`Altair-MAP compact derivative`), the low-power
+revision's netlist laid out anew in a 3:2 slot of at most 15,300 um2 for a
+smaller drive SoC, with the same pins on the same edges in the same order.
+Its outline is 151.47 x 100.98 um (15,295.4 um2), against 18,923.7 um2 for
+the released parts, which keep theirs.
+Run r21 signed off all six designs from a clean checkout of commit a2cf9f2.
+
+The outline is set directly as the largest 3:2 outline on the grids inside
+the slot, and its floorplan check holds its own figures (DR-28).
+Three metric stores no longer stack in one column, so one stands above the
+banks and two form a second column; the arrangement was chosen on seven
+placed trials to global route (runs c01 to c07) by placed slack of the ACS
+arrays and the histogram loop, store-net wire and the global router's use
+beside the low-power revision's own layout (DR-31, DR-32).
+Each histogram channel's cells are held to the production part's placed
+density during global placement (DR-29), and a 4.32 um routing gap through
+each histogram block took global route to no overflow (run c07).
+The derivative's setup slack at SS is +125.7 ps, its workload power
+27.20 mW and its drop 1.30% (run c08).
+
+The low-power revision's sign-off configuration now names macro models
+that check each gated clock pin, so sign-off's own mutant runs catch the
+two clock-edge mutants that survived them in release 1.4 (29 of 30).
+The README was cut to its essentials, and this page took the history.

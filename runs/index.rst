@@ -491,3 +491,13 @@ A record of each run stands beside this table.
      - 0
      - 5,875 um2
      - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - r21
+     - a2cf9f2
+     - release 1.5 sign-off of six designs, SIGNOFF PASS six times, records compared
+     - +90.2 / +40.9 / +12.6 / +102.4 / +157.4 / +125.7 (closed / late change / interrupt / grade / low power / compact)
+     - 0
+     - +13.9 / +14.1 / +13.9 / +17.2 / +15.5 / +17.3
+     - 0
+     - 0
+     - 5,828 / 5,834 / 5,834 / 5,997 / 5,838 / 5,875 um2
+     - `r21 release 1.5 <r21_release_1_5.rst>`_

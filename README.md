@@ -10,12 +10,13 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, release 1.4 (tag `v1.4`, commit 611d5f3, which records run r20).**
-`make signoff` from a clean checkout of commit 22be39a (run r20) ended with
+**Status: signed off, release 1.5 (tag `v1.5`, which records run r21).**
+`make signoff` from a clean checkout of commit a2cf9f2 (run r21) ended with
 `SIGNOFF PASS` for the closed design, the late change, the overflow interrupt
-(a metal-only change), the 1 GHz grade's second revision and the 800 MHz
-part's low-power revision, with every record compared, and the project's own
-checks and the hand-off views' checks passed on all five.
+(a metal-only change), the 1 GHz grade's second revision, the 800 MHz
+part's low-power revision and its compact derivative in a 15,300 um2 slot
+(`altair_map_compact`, 151.47 x 100.98 um), with every record compared, and
+the project's own checks and the hand-off views' checks passed on all six.
 Tags may not carry over, so the [release history](doc/releases.rst) gives
 every release's commit as well as its tag, runs and changes.
 
@@ -65,7 +66,8 @@ benches, mutants and proofs, with the latter's failing cases, test-input
 check and comparison with the production RTL, and the compact derivative's
 placement with its floorplan check.
 `make signoff` signs off every design with its hand-off views (`views` in its
-build folder) and own checks, in about 61 minutes on 8 threads (run r20).
+build folder) and own checks, in about 81 minutes on 8 threads beside a CI run
+(run r21).
 
 | design | make target | make file | patch series | build folder | sign-off configuration |
 |---|---|---|---|---|---|

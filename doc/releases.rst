@@ -36,8 +36,8 @@ late change    none        \-       r11    a0fe159, on       ``altair_map_eco``
                                                              interrupt, ``altair_map_1ghz``
                                                              (second revision)
 1.4            v1.4        611d5f3  r20    22be39a           the above, ``altair_map_lp``
-1.5            v1.5        see the  r21    a2cf9f2           the above,
-                           README                            ``altair_map_compact``
+1.5            v1.5        027524e  r21    a2cf9f2           the above,
+                                                             ``altair_map_compact``
 =============  ==========  =======  =====  ================  =================================
 
 Runs r12 to r20 rebuilt the designs from clean checkouts and gave the same
@@ -200,7 +200,8 @@ The drop's macro allowance stands in the locked limits (DR-27).
 Release 1.5
 -----------
 
-Release 1.5 (tag ``v1.5``) adds the compact derivative
+Release 1.5 (tag ``v1.5``, commit 027524e, which records run r21) adds the
+compact derivative
 ``altair_map_compact`` (`Altair-MAP compact derivative`), the low-power
 revision's netlist laid out anew in a 3:2 slot of at most 15,300 um2 for a
 smaller drive SoC, with the same pins on the same edges in the same order.

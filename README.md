@@ -10,7 +10,7 @@ its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, release 1.5 (tag `v1.5`, which records run r21).**
+**Status: signed off, release 1.5 (tag `v1.5`, commit 027524e, which records run r21).**
 `make signoff` from a clean checkout of commit a2cf9f2 (run r21) ended with
 `SIGNOFF PASS` for the closed design, the late change, the overflow interrupt
 (a metal-only change), the 1 GHz grade's second revision, the 800 MHz

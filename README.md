@@ -108,6 +108,7 @@ Each open item is a row of [tb/pending](tb/pending) with its figure and cause.
 - The grade carries 3,713 hold buffers (g08), and its spare trial needed 0.3 um of clearance at joints (t01).
 - One low-power mutant (reset dropped from the stores' open condition) is caught only by the trace comparison, which skips scan and test mode.
 - One mutant survives in every design, argued equivalent in the verification description.
+- In a reused build, a changed layout of the low-power revision or the compact derivative leaves its views and clock report stale until deleted.
 - A top needs the delivered AXI constraints, and a bridge register at the pins with no wire misses hold.
 - Sign-off's DRC samples 41 of 204 windows, and the four-state reset check takes 0-to-X clocks as edges.
 - Verilator random starts can fire `candidate_spread` before reset (the RTL stays as tagged), and no run drives a `rst_n` glitch.

@@ -232,6 +232,7 @@ include metal.mk
 include grade.mk
 include lp.mk
 include compact.mk
+include 8bit.mk
 include power_breakdown.mk
 
 FORCE:

@@ -149,8 +149,8 @@ proc column_y {insts {gap 0.0}} {
 set banks [macro_insts fakeram7_64x21 *]
 set stores [macro_insts fakeregfile_128x64 *u_detector*]
 set histogram [macro_insts fakeregfile_128x64 *u_histogram*]
-if {[llength $banks] != 4 || [llength $stores] != 3 || [llength $histogram] != 8} {
-  flow_error "expected 4 sample banks, 3 metric stores and 8 histogram macros, found\
+if {[llength $banks] != 4 || [llength $stores] != $metric_stores || [llength $histogram] != 8} {
+  flow_error "expected 4 sample banks, $metric_stores metric stores and 8 histogram macros, found\
     [llength $banks], [llength $stores] and [llength $histogram]"
 }
 

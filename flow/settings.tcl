@@ -35,6 +35,8 @@ set west_columns {
   0.0  {bank bank bank bank}
   12.0 {store store store}
 }
+# forward-metric store macros, one for each 64 bits of the metric word
+set metric_stores 3
 set histogram_channel 12.96
 # extra room between the two macros of a histogram column, on the macro grid
 set histogram_gap 0.0

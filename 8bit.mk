@@ -1,0 +1,225 @@
+# 8-bit derivative of the low-power revision (altair_map_8bit): the revision's
+# RTL with its own series, 8-bit state metrics and a two-macro forward-metric
+# store, laid out in a 3:2 slot of at most 14,000 um2 with the same pins on
+# the same edges, clocks and constraints
+#
+#   make 8bit-source        patched copies of the RTL and bench (build/8bit/src)
+#   make 8bit-synth         synthesis at SM_WIDTH 8, with the macro count
+#   make 8bit-place         floorplan to placement repair (build/8bit/pnr)
+#   make 8bit-cts           clock tree
+#   make 8bit-route-global  global routing
+#   make 8bit               the final layout: DEF, GDS, netlist, parasitics
+#   make 8bit-macro-count   macros of the synthesis and placed netlists, and the
+#                           failing case at width 10
+#   make 8bit-equiv         the routed netlist proved equal to the derivative's RTL
+#                           (8bit-equiv-place, 8bit-equiv-synth: placed, synthesis)
+#   make 8bit-early         sign-off's early checks on the placed layout
+#   make 8bit-trials        the floorplan trials to global route, tabulated
+#   make signoff-8bit       all of the derivative's checks and its whole sign-off
+#
+# The layout runs the design's own flow scripts in a sub-make, with the
+# derivative's netlist, the revision's constraints and its settings, then the
+# derivative's in flow/8bit/settings.tcl. Every step that elaborates the RTL
+# takes the width from BIT8_WIDTH, never from the make file's SM_WIDTH.
+
+BIT8_NAME = $(DESIGN)_8bit
+BIT8_WIDTH = 8
+BIT8_DIR = $(BUILD)/8bit
+BIT8_SRC = $(BIT8_DIR)/src
+BIT8_DESIGN = $(BIT8_DIR)/design.json
+BIT8_SERIES = $(LP_SERIES) $(addprefix eco/8bit/,$(shell cat eco/8bit/series))
+BIT8_SYNTH = $(BIT8_DIR)/synth
+BIT8_NETLIST = $(BIT8_SYNTH)/$(DESIGN).v
+BIT8_PNR ?= $(BIT8_DIR)/pnr
+BIT8_SETTINGS ?= flow/8bit/settings.tcl
+BIT8_TARGETS = flow/8bit/floorplan_targets.tcl
+BIT8_SIGNOFF_CONFIG = signoff/$(BIT8_NAME).toml
+
+bit8_list = $(call design_list,$(1),$(BIT8_DESIGN))
+
+.PHONY: 8bit-source 8bit-synth 8bit-place 8bit-cts 8bit-route-global 8bit 8bit-macro-count 8bit-equiv \
+	8bit-equiv-place 8bit-equiv-synth 8bit-early signoff-8bit
+
+8bit-source: $(BIT8_DESIGN)
+
+$(BIT8_DESIGN): eco/series eco/metal/series eco/lp/series eco/8bit/series $(BIT8_SERIES)
+	$(call patched_design,$(BIT8_SRC),$(BIT8_SERIES))
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["flow"]["sdc"] = [sys.argv[2]]; \
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(LP_SDC)/func.sdc
+
+8bit-synth: $(BIT8_NETLIST)
+	$(MAKE) --no-print-directory $(BIT8_DIR)/macros/synth.rpt
+
+ifndef GRADE_SUBMAKE
+
+# synthesis as for the low-power revision, at the derivative's width
+$(BIT8_SYNTH)/done: RTL = $(call bit8_list,d["files"])
+$(BIT8_SYNTH)/done: FUNC_SDC = $(LP_SDC)/func.sdc
+$(BIT8_SYNTH)/done: SYNTH_SDC_DIRS = constraints
+$(BIT8_SYNTH)/done: $(BIT8_DESIGN) $(SYNTH_SCRIPT) tools/tools.mk 8bit.mk $(addprefix $(LP_SDC)/,func.sdc clocks.sdc) \
+		$(LP_SHARED_SDC) | $(SLOW_LIBS) $(MACRO_LIBS)
+	$(call synthesize,$(BIT8_SYNTH),$(BIT8_WIDTH),0)
+	@cat $(BIT8_SYNTH)/threshold.txt
+	$(call publish,$(BIT8_SYNTH)/netlist.v,$(BIT8_NETLIST))
+	touch $@
+
+$(BIT8_NETLIST): $(BIT8_SYNTH)/done ;
+
+endif
+
+# The synthesis marker is taken as done, so that the sub-make neither
+# synthesizes the closed design's RTL into the derivative's folder nor looks at
+# its inputs; the layout still follows the date of the netlist.
+BIT8_MAKE = FLOW_SETTINGS="$(LP_SETTINGS) $(BIT8_SETTINGS)" $(MAKE) --no-print-directory GRADE_SUBMAKE=1 \
+	SM_WIDTH=$(BIT8_WIDTH) SYNTH_DIR=$(BIT8_SYNTH) FLOW_NETLIST=$(BIT8_NETLIST) PNR_DIR=$(BIT8_PNR) \
+	FUNC_SDC=$(LP_SDC)/func.sdc FLOW_SDC=$(LP_SDC)/flow.sdc FLOW_CONSTRAINTS="$(LP_CONSTRAINTS)" \
+	FLOW_SHARED="flow/common.tcl flow/settings.tcl $(LP_SETTINGS) $(BIT8_SETTINGS)" -o $(BIT8_SYNTH)/done
+
+8bit-place: 8bit-synth
+	$(BIT8_MAKE) place
+
+8bit-cts: 8bit-place
+	$(BIT8_MAKE) cts
+
+8bit-route-global: 8bit-cts
+	$(BIT8_MAKE) route-global
+
+8bit: 8bit-route-global
+	$(BIT8_MAKE) finish
+
+# Macro count: the synthesis and placed netlists must hold exactly 10 register
+# files, two of them in the forward-metric store, and 4 sample banks. The
+# failing case is the derivative's RTL synthesized at width 10, as the make
+# file's own width would give it.
+BIT8_MACRO_COUNT = python3 scripts/macro_count.py --expect fakeregfile_128x64=10 --expect fakeram7_64x21=4 \
+	--expect 'fakeregfile_128x64:u_detector.u_store.*=2'
+
+$(BIT8_DIR)/macros/synth.rpt: $(BIT8_NETLIST) scripts/macro_count.py
+	@mkdir -p $(@D)
+	$(BIT8_MACRO_COUNT) --netlist $< > $@.new || { cat $@.new; false; }
+	mv $@.new $@
+	@tail -n 1 $@
+
+$(BIT8_DIR)/macros/place.rpt: $(BIT8_PNR)/5_place.v scripts/macro_count.py
+	@mkdir -p $(@D)
+	$(BIT8_MACRO_COUNT) --netlist $< > $@.new || { cat $@.new; false; }
+	mv $@.new $@
+	@tail -n 1 $@
+
+BIT8_CASES = $(BIT8_DIR)/cases
+
+$(BIT8_CASES)/width10/synth/done: RTL = $(call bit8_list,d["files"])
+$(BIT8_CASES)/width10/synth/done: FUNC_SDC = $(LP_SDC)/func.sdc
+$(BIT8_CASES)/width10/synth/done: SYNTH_SDC_DIRS = constraints
+$(BIT8_CASES)/width10/synth/done: $(BIT8_DESIGN) $(SYNTH_SCRIPT) | $(SLOW_LIBS) $(MACRO_LIBS)
+	$(call synthesize,$(@D),10,0)
+	touch $@
+
+$(BIT8_CASES)/width10/macros.log: $(BIT8_CASES)/width10/synth/done scripts/macro_count.py
+	if $(BIT8_MACRO_COUNT) --netlist $(<D)/netlist.v > $@.new 2>&1; then \
+		echo "the macro count passed the derivative synthesized at width 10" >&2; false; fi
+	grep "^FAIL" $@.new
+	mv $@.new $@
+
+8bit-macro-count: 8bit-place
+	$(MAKE) --no-print-directory $(BIT8_DIR)/macros/synth.rpt $(BIT8_DIR)/macros/place.rpt $(BIT8_CASES)/width10/macros.log
+
+# equivalence of the synthesis, placed and routed netlists with the
+# derivative's RTL, elaborated at its width
+$(BIT8_DIR)/equiv/%/pass: RTL = $(call bit8_list,d["files"])
+$(BIT8_DIR)/equiv/%/pass: SYNTH_DIR = $(BIT8_SYNTH)
+$(BIT8_DIR)/equiv/%/pass: SM_WIDTH = $(BIT8_WIDTH)
+
+$(BIT8_DIR)/equiv/synth/pass: $(BIT8_NETLIST) $(BIT8_DESIGN) $(EQUIV_FILES)
+	rm -f $@
+	$(call prove_equal,$<,$(@D))
+	touch $@
+
+$(BIT8_DIR)/equiv/place/pass: $(BIT8_PNR)/5_place.v $(BIT8_DESIGN) $(EQUIV_FILES)
+	rm -f $@
+	$(call prove_equal,$<,$(@D))
+	touch $@
+
+$(BIT8_DIR)/equiv/final/pass: $(BIT8_PNR)/final.v $(BIT8_DESIGN) $(EQUIV_FILES)
+	rm -f $@
+	$(call prove_equal,$<,$(@D))
+	touch $@
+
+8bit-equiv-synth: 8bit-synth
+	$(MAKE) --no-print-directory $(BIT8_DIR)/equiv/synth/pass
+
+8bit-equiv-place: 8bit-place
+	$(MAKE) --no-print-directory $(BIT8_DIR)/equiv/place/pass
+
+8bit-equiv: 8bit
+	$(MAKE) --no-print-directory $(BIT8_DIR)/equiv/final/pass
+
+# early sign-off checks on the placed layout
+BIT8_EARLY = $(SIGNOFF_DIR)/8bit_early
+
+$(BIT8_EARLY)/inputs.sha256: FORCE $(BIT8_DESIGN) | $(BIT8_PNR)/5_place.def
+	$(call digest,$(BIT8_DESIGN) $(BIT8_SIGNOFF_CONFIG) signoff/$(BIT8_NAME).limits.toml $(LP_CONSTRAINTS) \
+		$(BIT8_PNR)/5_place.def,)
+
+$(BIT8_EARLY)/pass: $(BIT8_EARLY)/inputs.sha256
+	rm -f $@
+	$(SIGNOFF) run $(BIT8_SIGNOFF_CONFIG) --early $(BIT8_PNR)/5_place.def --out $(@D)/report
+	touch $@
+
+8bit-early: 8bit-place
+	$(MAKE) --no-print-directory $(BIT8_EARLY)/pass
+
+# trial figures: endpoints of the placed layout by logic group, and the global
+# router's use and the cell density of the core, both histogram channels, the
+# strips in front of the store pins and the ACS arrays, with a map
+BIT8_ENDS = $(addprefix $(BIT8_PNR)/reports/5_place.,setup_ends.rpt hold_ends.rpt)
+
+.PHONY: 8bit-endpoints 8bit-usage
+
+8bit-endpoints: 8bit-place
+	$(MAKE) --no-print-directory $(BIT8_PNR)/reports/5_place.groups.md
+
+$(BIT8_ENDS) &: $(BIT8_PNR)/5_place.odb scripts/endpoint_report.tcl $(BIT8_SETTINGS)
+	ENDPOINT_STAGE=5_place PNR_DIR=$(BIT8_PNR) FLOW_SDC=$(LP_SDC)/flow.sdc FLOW_SETTINGS="$(LP_SETTINGS) $(BIT8_SETTINGS)" \
+		$(PNR) scripts/endpoint_report.tcl > $(BIT8_PNR)/logs/endpoints.log 2>&1 \
+		|| { tail -n 20 $(BIT8_PNR)/logs/endpoints.log; false; }
+
+$(BIT8_PNR)/reports/5_place.groups.md: $(BIT8_ENDS) scripts/endpoint_groups.py
+	python3 scripts/endpoint_groups.py --setup $(word 1,$(BIT8_ENDS)) --hold $(word 2,$(BIT8_ENDS)) > $@.new
+	mv $@.new $@
+	@cat $@
+
+8bit-usage: 8bit-route-global
+	$(MAKE) --no-print-directory $(BIT8_PNR)/reports/7_route_global.usage.png $(BIT8_PNR)/reports/5_place.usage.rpt
+
+$(BIT8_PNR)/reports/5_place.usage.rpt: $(BIT8_PNR)/5_place.odb scripts/route_usage.tcl
+	$(call route_usage,$<,$@) || { tail -n 5 $@.log; false; }
+	@cat $@
+
+$(BIT8_PNR)/reports/7_route_global.usage.rpt $(BIT8_PNR)/reports/7_route_global.usage.map &: \
+		$(BIT8_PNR)/7_route_global.odb scripts/route_usage.tcl
+	$(call route_usage,$<,$(BIT8_PNR)/reports/7_route_global.usage.rpt,$(BIT8_PNR)/reports/7_route_global.usage.map) \
+		|| { tail -n 5 $(BIT8_PNR)/reports/7_route_global.usage.rpt.log; false; }
+	@cat $(BIT8_PNR)/reports/7_route_global.usage.rpt
+
+$(BIT8_PNR)/reports/7_route_global.usage.png: $(BIT8_PNR)/reports/7_route_global.usage.map scripts/usage_map.py
+	python3 scripts/usage_map.py --map $< --out $@
+
+# Placement trials of the floorplan, each to global route with its figures,
+# and the compact derivative's chosen trial beside them. Each trial's
+# settings are read after the derivative's.
+BIT8_TRIALS = e01 e02
+BIT8_TRIAL_DIR = $(BIT8_DIR)/trials
+
+.PHONY: 8bit-trials $(addprefix 8bit-trial-,$(BIT8_TRIALS))
+
+$(addprefix 8bit-trial-,$(BIT8_TRIALS)): 8bit-trial-%: 8bit-synth
+	$(MAKE) --no-print-directory 8bit-usage 8bit-endpoints BIT8_PNR=$(BIT8_TRIAL_DIR)/$* \
+		BIT8_SETTINGS="$(BIT8_SETTINGS) flow/8bit/trials/$*.tcl"
+
+8bit-trials: $(addprefix 8bit-trial-,$(BIT8_TRIALS)) compact-trial-c07
+	python3 scripts/trial_table.py --reference c07=$(COMPACT_TRIAL_DIR)/c07 \
+		$(foreach trial,$(BIT8_TRIALS),--trial $(trial)=$(BIT8_TRIAL_DIR)/$(trial)=flow/8bit/trials/$(trial).tcl) \
+		> $(BIT8_TRIAL_DIR)/table.rst.new
+	mv $(BIT8_TRIAL_DIR)/table.rst.new $(BIT8_TRIAL_DIR)/table.rst
+	@cat $(BIT8_TRIAL_DIR)/table.rst

@@ -1,0 +1,1 @@
+0001-8bit-rtl.patch

@@ -37,6 +37,10 @@ BIT8_SIGNOFF_CONFIG = signoff/$(BIT8_NAME).toml
 
 bit8_list = $(call design_list,$(1),$(BIT8_DESIGN))
 
+# the derivative's bench, its failing case, the comparison with the low-power
+# revision's RTL at width 8, mutants of its series and the synthesis proof
+BIT8_FUNCTION_STEPS = 8bit-bench 8bit-bench-case 8bit-compare 8bit-compare-case 8bit-mutants 8bit-equiv-synth
+
 .PHONY: 8bit-source 8bit-synth 8bit-place 8bit-cts 8bit-route-global 8bit 8bit-macro-count 8bit-equiv \
 	8bit-equiv-place 8bit-equiv-synth 8bit-early signoff-8bit
 
@@ -189,6 +193,8 @@ $(BIT8_PNR)/reports/5_place.groups.md: $(BIT8_ENDS) scripts/endpoint_groups.py
 	mv $@.new $@
 	@cat $@
 
+$(BIT8_PNR)/reports/%: USAGE_STORES = 2
+
 8bit-usage: 8bit-route-global
 	$(MAKE) --no-print-directory $(BIT8_PNR)/reports/7_route_global.usage.png $(BIT8_PNR)/reports/5_place.usage.rpt
 
@@ -218,8 +224,132 @@ $(addprefix 8bit-trial-,$(BIT8_TRIALS)): 8bit-trial-%: 8bit-synth
 		BIT8_SETTINGS="$(BIT8_SETTINGS) flow/8bit/trials/$*.tcl"
 
 8bit-trials: $(addprefix 8bit-trial-,$(BIT8_TRIALS)) compact-trial-c07
-	python3 scripts/trial_table.py --reference c07=$(COMPACT_TRIAL_DIR)/c07 \
+	python3 scripts/trial_table.py --reference "c07=$(COMPACT_TRIAL_DIR)/c07=the compact derivative's chosen floorplan, for reference" \
 		$(foreach trial,$(BIT8_TRIALS),--trial $(trial)=$(BIT8_TRIAL_DIR)/$(trial)=flow/8bit/trials/$(trial).tcl) \
 		> $(BIT8_TRIAL_DIR)/table.rst.new
 	mv $(BIT8_TRIAL_DIR)/table.rst.new $(BIT8_TRIAL_DIR)/table.rst
 	@cat $(BIT8_TRIAL_DIR)/table.rst
+
+# test inputs of the placed layout, at the shift clock alone
+.PHONY: 8bit-test-inputs 8bit-views 8bit-views-case 8bit-clock-report 8bit-floorplan-check 8bit-checks 8bit-wires \
+	8bit-power
+
+8bit-test-inputs: 8bit-place
+	$(MAKE) --no-print-directory $(BIT8_PNR)/reports/5_place.test_inputs.rpt
+
+$(BIT8_PNR)/reports/5_place.test_inputs.rpt: $(BIT8_PNR)/5_place.odb scripts/test_input_check.tcl $(LP_CONSTRAINTS)
+	rm -f $@
+	CHECK_STAGE=5_place CHECK_REPORT=$@.new PNR_DIR=$(BIT8_PNR) FLOW_SDC=$(LP_SDC)/flow.sdc \
+		FLOW_SETTINGS="$(LP_SETTINGS) $(BIT8_SETTINGS)" \
+		$(PNR) scripts/test_input_check.tcl > $@.log 2>&1 || { cat $@.new; false; }
+	mv $@.new $@
+	@tail -n 1 $@
+
+# The views, the clock report and the own checks take the derivative's layout
+# as it stands.
+BIT8_FINAL = $(addprefix $(BIT8_PNR)/,final.odb final.def final.v final.spef final.gds)
+BIT8_KEEP = $(addprefix -o ,$(BIT8_FINAL))
+
+# hand-off views under the derivative's name, with the cell still named after
+# the design; its abstract has an outline of its own, and must have the
+# production part's pins on the same edges in the same order
+BIT8_VIEWS = $(BIT8_DIR)/views
+BIT8_ABSTRACT = $(BIT8_VIEWS)/$(BIT8_NAME).lef
+BIT8_REFERENCE_ABSTRACT = $(BUILD)/views/$(DESIGN).lef
+
+8bit-views: 8bit
+	$(BIT8_MAKE) views $(BIT8_KEEP) VIEWS_DIR=$(BIT8_VIEWS) VIEWS_NAME=$(BIT8_NAME) VIEW_SDC_DIR=$(LP_SDC)
+	$(MAKE) --no-print-directory $(BIT8_PNR)/views/check_abstract.rpt 8bit-views-case
+
+$(BIT8_PNR)/views/check_abstract.rpt: $(BIT8_ABSTRACT) $(BIT8_REFERENCE_ABSTRACT) scripts/compare_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_abstract.py --order --abstract $< --reference $(BIT8_REFERENCE_ABSTRACT) --report $@ \
+		> /dev/null || { cat $@; false; }
+	@tail -n 5 $@
+
+# The order check must fail on the derivative's abstract with two west pins
+# swapped.
+8bit-views-case: $(BIT8_ABSTRACT) $(BIT8_REFERENCE_ABSTRACT) scripts/compare_abstract.py
+	@mkdir -p $(BIT8_PNR)/cases
+	sed -e 's/^\(\s*\)PIN smp_valid$$/\1PIN swap_placeholder/; s/^\(\s*\)END smp_valid$$/\1END swap_placeholder/' \
+		-e 's/^\(\s*\)PIN smp_ready$$/\1PIN smp_valid/; s/^\(\s*\)END smp_ready$$/\1END smp_valid/' \
+		-e 's/^\(\s*\)PIN swap_placeholder$$/\1PIN smp_ready/; s/^\(\s*\)END swap_placeholder$$/\1END smp_ready/' \
+		$< > $(BIT8_PNR)/cases/pins_swapped.lef
+	! cmp -s $< $(BIT8_PNR)/cases/pins_swapped.lef
+	if python3 scripts/compare_abstract.py --order --abstract $(BIT8_PNR)/cases/pins_swapped.lef \
+		--reference $(BIT8_REFERENCE_ABSTRACT) > $(BIT8_PNR)/cases/pins_swapped.log 2>&1; then \
+		echo "the order check passed an abstract with two pins swapped" >&2; false; fi
+	grep "^FAIL: west edge: .* first difference" $(BIT8_PNR)/cases/pins_swapped.log
+
+# insertion delay, skew and the macro clock pins of the routed tree at each
+# corner, with the revision's constraints
+8bit-clock-report: 8bit
+	$(BIT8_MAKE) clock-report $(BIT8_KEEP)
+
+# own checks on the placed and routed netlists, the reset check on the RTL at
+# the derivative's width, and the floorplan check with the derivative's own
+# outline, utilization, macros and store column
+BIT8_CHECK_SETTINGS = CHECKS_DIR=$(BIT8_DIR)/checks CHECK_SYNTH=$(BIT8_NETLIST) CHECK_START_TARGET=57.9 \
+	CHECK_PLACED=$(BIT8_PNR)/5_place.v CHECK_PLACED_LAYOUT=$(BIT8_PNR)/5_place.def \
+	CHECK_ROUTED=$(BIT8_PNR)/final.v CHECK_ROUTED_LAYOUT=$(BIT8_PNR)/final.def \
+	SM_WIDTH=$(BIT8_WIDTH) RTL="$(call bit8_list,d["files"])" CHECK_RTL="$(BIT8_DESIGN) $(call bit8_list,d["files"])"
+
+# the settings as the derivative's layout reads them, for the floorplan check
+$(BIT8_DIR)/settings.tcl: flow/settings.tcl $(LP_SETTINGS) $(BIT8_SETTINGS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+8bit-floorplan-check: 8bit-place $(BIT8_DIR)/settings.tcl
+	CHECK_TARGETS=$(BIT8_TARGETS) $(BIT8_MAKE) floorplan-check FLOORPLAN_SETTINGS=$(BIT8_DIR)/settings.tcl
+
+8bit-checks: 8bit 8bit-floorplan-check
+	$(MAKE) --no-print-directory GRADE_SUBMAKE=1 $(BIT8_CHECK_SETTINGS) checks-place checks-final checks-reset
+
+# routed signal wire and vias by layer, of the derivative and of the compact
+# derivative beside it
+8bit-wires: 8bit compact
+	$(MAKE) --no-print-directory $(BIT8_PNR)/reports/final.wires.rpt $(COMPACT_PNR)/reports/final.wires.rpt
+	paste $(COMPACT_PNR)/reports/final.wires.rpt $(BIT8_PNR)/reports/final.wires.rpt
+
+$(BIT8_PNR)/reports/final.wires.rpt: %/reports/final.wires.rpt: %/final.def scripts/wire_by_layer.py
+	python3 scripts/wire_by_layer.py $< > $@.new || { cat $@.new; false; }
+	mv $@.new $@
+
+# power breakdown of the derivative's sign-off, and its table against the
+# compact derivative's
+POWER_8BIT_FOLDER ?= $(SIGNOFF_DIR)/8bit
+POWER_8BIT_CONFIG ?= signoff/$(BIT8_NAME).limits.toml
+POWER_COMPACT_FOLDER ?= $(SIGNOFF_DIR)/compact
+POWER_COMPACT_CONFIG ?= signoff/$(COMPACT_NAME).limits.toml
+
+8bit-power: $(POWER_REPORTS)/power_breakdown_8bit.md $(POWER_REPORTS)/power_compare_8bit.md
+
+$(POWER_REPORTS)/power_breakdown_8bit.md: $(POWER_SCRIPT) $(POWER_8BIT_CONFIG) $(call power_inputs,$(POWER_8BIT_FOLDER))
+	python3 $(POWER_SCRIPT) report --folder $(POWER_8BIT_FOLDER) --config $(POWER_8BIT_CONFIG) --out $@
+	grep -E "^\| (workload power|goal figure)" $@
+
+$(POWER_REPORTS)/power_compare_8bit.md: $(POWER_SCRIPT) $(POWER_COMPACT_CONFIG) $(POWER_8BIT_CONFIG) \
+		$(call power_inputs,$(POWER_COMPACT_FOLDER)) $(call power_inputs,$(POWER_8BIT_FOLDER))
+	python3 $(POWER_SCRIPT) compare --before $(POWER_COMPACT_FOLDER) --before-config $(POWER_COMPACT_CONFIG) \
+		--after $(POWER_8BIT_FOLDER) --after-config $(POWER_8BIT_CONFIG) --out $@
+	cat $@
+
+# whole sign-off of the derivative, after its own checks; its record may be
+# written while the other designs' are compared
+BIT8_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+signoff-8bit: 8bit 8bit-macro-count 8bit-equiv-synth 8bit-equiv 8bit-equiv-place 8bit-test-inputs 8bit-views \
+		8bit-clock-report 8bit-checks 8bit-usage 8bit-endpoints 8bit-wires $(BIT8_FUNCTION_STEPS)
+	$(SIGNOFF) run $(BIT8_SIGNOFF_CONFIG) -j $(THREADS) $(BIT8_SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/8bit
+	$(MAKE) --no-print-directory 8bit-power
+
+signoff: signoff-8bit
+
+# CI takes the derivative's bench runs, synthesis with the macro count, and
+# its layout through placement with the floorplan check, early sign-off
+# checks and the placed netlist's equivalence
+BIT8_CI_STEPS = $(BIT8_FUNCTION_STEPS) 8bit-synth 8bit-macro-count 8bit-place 8bit-floorplan-check 8bit-early \
+	8bit-equiv-place
+CI_STEPS += $(BIT8_CI_STEPS)
+
+ci: $(BIT8_CI_STEPS)

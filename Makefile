@@ -232,8 +232,8 @@ include metal.mk
 include grade.mk
 include lp.mk
 include compact.mk
-include 8bit.mk
 include power_breakdown.mk
+include 8bit.mk
 
 FORCE:
 

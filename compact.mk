@@ -73,9 +73,12 @@ $(COMPACT_PNR)/reports/5_place.groups.md: $(COMPACT_ENDS) scripts/endpoint_group
 	mv $@.new $@
 	@cat $@
 
+# metric store macros that the usage report expects
+USAGE_STORES = 3
+
 # $(call route_usage,DATABASE,REPORT,MAP) with MAP empty for a placed database
 define route_usage
-USAGE_DATABASE=$(1) USAGE_REPORT=$(2) $(if $(3),USAGE_MAP=$(3),USAGE_PLACED=1) \
+USAGE_STORES=$(USAGE_STORES) USAGE_DATABASE=$(1) USAGE_REPORT=$(2) $(if $(3),USAGE_MAP=$(3),USAGE_PLACED=1) \
 	$(PNR) scripts/route_usage.tcl > $(2).log 2>&1
 endef
 

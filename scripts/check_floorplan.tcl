@@ -13,6 +13,7 @@ set target_supply_pin_layer M9
 set target_die {}
 set target_die_area 0.0
 set target_store_offsets {12.0}
+set target_macros {bank 4 store 3 histogram 8}
 
 # a derivative's own outline and macro columns, over the figures above
 if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
@@ -88,6 +89,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# macros by kind
+set counts {bank 0 store 0 histogram 0 other 0}
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_64x21"} {
+    dict incr counts bank
+  } elseif {$master eq "fakeregfile_128x64" && [string match u_detector* $name]} {
+    dict incr counts store
+  } elseif {$master eq "fakeregfile_128x64" && [string match u_histogram* $name]} {
+    dict incr counts histogram
+  } else {
+    dict incr counts other
+  }
+}
+dict for {kind count} [dict merge {other 0} $target_macros] {
+  check [expr {[dict get $counts $kind] == $count}] "[dict get $counts $kind] macros of kind $kind, expected $count"
+}
+
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 if {$stage eq "floorplan"} {
   check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \

@@ -60,8 +60,12 @@ foreach inst [$block getInsts] {
     lappend stores $inst
   }
 }
-if {[llength $histogram] != 8 || [llength $stores] != 3} {
-  fail "expected 8 histogram macros and 3 metric stores, found [llength $histogram] and [llength $stores]"
+set expected_stores 3
+if {[info exists ::env(USAGE_STORES)] && $::env(USAGE_STORES) ne ""} {
+  set expected_stores $::env(USAGE_STORES)
+}
+if {[llength $histogram] != 8 || [llength $stores] != $expected_stores} {
+  fail "expected 8 histogram macros and $expected_stores metric stores, found [llength $histogram] and [llength $stores]"
 }
 
 set channels {}

@@ -109,7 +109,7 @@ def region(regions, prefix):
     return found
 
 
-def row(name, folder, settings):
+def row(name, folder, settings, text=None):
     placed, store_wire = read_usage(os.path.join(folder, "reports", "5_place.usage.rpt"))
     routed, _ = read_usage(os.path.join(folder, "reports", "7_route_global.usage.rpt"))
     overflow, tightest = read_route(os.path.join(folder, "reports", "7_route_global.congestion.rpt"))
@@ -120,6 +120,11 @@ def row(name, folder, settings):
         acs = groups["ACS arrays"]
         loop = groups["histogram saturating increment words"]
         what = describe(settings)
+    elif text:
+        groups = read_groups(groups_file)
+        acs = groups["ACS arrays"]
+        loop = groups["histogram saturating increment words"]
+        what = text
     else:
         acs = loop = "-"
         what = "the low-power revision's layout, for reference"
@@ -141,13 +146,14 @@ HEADINGS = ["run", "floorplan", "placed ACS (ps)", "placed histogram loop (ps)",
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--trial", action="append", default=[], metavar="NAME=FOLDER=SETTINGS")
-    parser.add_argument("--reference", metavar="NAME=FOLDER")
+    parser.add_argument("--reference", metavar="NAME=FOLDER[=TEXT]",
+                        help="a layout to compare with, described by TEXT; with TEXT its endpoint groups are read too")
     args = parser.parse_args()
     rows = []
     try:
         if args.reference:
-            name, folder = args.reference.split("=", 1)
-            rows.append(row(name, folder, None))
+            name, folder, *text = args.reference.split("=", 2)
+            rows.append(row(name, folder, None, text[0] if text else None))
         for trial in args.trial:
             name, folder, settings = trial.split("=", 2)
             rows.append(row(name, folder, settings))

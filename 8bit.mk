@@ -353,3 +353,34 @@ BIT8_CI_STEPS = $(BIT8_FUNCTION_STEPS) 8bit-synth 8bit-macro-count 8bit-place 8b
 CI_STEPS += $(BIT8_CI_STEPS)
 
 ci: $(BIT8_CI_STEPS)
+
+# The derivative's bench, each run of its design file, with the low-power
+# macro models as the revision's bench takes them. The failing case is the
+# patched bench with the preload run's directed counters back at their bins of
+# width 10, which width 8 never reaches, so the run must stop on the check
+# that each directed counter takes a count.
+.PHONY: 8bit-bench 8bit-bench-case
+
+$(BIT8_DIR)/bench/pass: ECO_BENCH_MODELS = $(LP_BENCH_MODELS)
+$(BIT8_DIR)/bench/pass: $(BIT8_DESIGN) $(LP_BENCH_MODELS)
+	$(call bench_runs,$(BIT8_DESIGN))
+
+8bit-bench: $(BIT8_DIR)/bench/pass
+
+8bit-bench-case: $(BIT8_CASES)/width10_bins/bench.log
+
+BIT8_WIDTH10_BINS = s/counter_index(\([13]\), 1\(13\|24\), 1)/counter_index(\1, 127, 1)/; \
+	s/counter_index(\([02]\), \(15\|4\), 0)/counter_index(\1, 0, 0)/
+
+$(BIT8_CASES)/width10_bins/bench.log: $(BIT8_DESIGN) $(LP_BENCH_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(BIT8_SRC)/tb $(@D)/tb
+	sed '$(BIT8_WIDTH10_BINS)' $(BIT8_SRC)/tb/amap_tb_pkg.sv > $(@D)/tb/amap_tb_pkg.sv
+	test $$(diff $(BIT8_SRC)/tb/amap_tb_pkg.sv $(@D)/tb/amap_tb_pkg.sv | grep -c '^>') = 6
+	printf '%s\n' $(abspath $(LP_BENCH_MODELS) $(call bit8_list,d["files"]) \
+		$(subst $(BIT8_SRC)/tb/,$(@D)/tb/,$(call bit8_list,d["bench"]["files"]))) > $(@D)/files.f
+	if $(SIM_FILES) $(@D)/files.f --top $(call bit8_list,[d["bench"]["top"]]) +test=preload +seed=10 > $@.new 2>&1 \
+		&& grep -q '^BENCH PASS' $@.new; then echo "the bench passed the preload run with the bins of width 10" >&2; false; fi
+	grep -m 1 "directed counter .* took no count" $@.new
+	mv $@.new $@

@@ -73,6 +73,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/merge_gds.py
 # insertion delay and skew of the routed tree at each corner, on extracted wires
 CLOCK_CORNERS = slow typical fast
 CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(FLOW_OUT)/reports/clock_$(corner).rpt)
+CLOCK_INPUTS = $(FLOW_OUT)/reports/clock_inputs.sha256
 
 # $(call clock_report,CORNER,LIMITS,REPORT)
 define clock_report
@@ -82,8 +83,13 @@ endef
 
 clock-report: $(CLOCK_REPORTS)
 
-$(FLOW_OUT)/reports/clock_%.rpt: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef scripts/clock_report.tcl \
-		flow/settings.tcl $(FLOW_CONSTRAINTS)
+# The other designs' sub-makes hold the final layout files as old (make -o),
+# so the reports follow a digest of their content rather than their dates.
+$(CLOCK_INPUTS): FORCE | $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef
+	$(call digest,$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef scripts/clock_report.tcl scripts/report.tcl \
+		flow/settings.tcl $(FLOW_CONSTRAINTS),$(FUNC_SDC))
+
+$(FLOW_OUT)/reports/clock_%.rpt: $(CLOCK_INPUTS)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(call clock_report,$*,,$@) || { cat $@; false; }
@@ -157,10 +163,16 @@ VIEW_TOP_SDC = $(VIEWS_DIR)/$(VIEWS_NAME)_top_axi.sdc
 VIEW_FILES = $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_TOP_SDC) $(VIEWS_DIR)/$(VIEWS_NAME).v \
 	$(VIEWS_DIR)/$(VIEWS_NAME).spef $(VIEWS_DIR)/$(VIEWS_NAME).gds
 VIEW_WORK = $(FLOW_OUT)/views
+VIEW_LAYOUT = $(addprefix $(FLOW_OUT)/,final.odb final.v final.spef final.gds)
+VIEW_INPUTS = $(VIEW_WORK)/inputs.sha256
 
 .PHONY: views
 
 views: $(FLOW_OUT)/reports/views.rpt
+
+# The views follow a digest of the layout's content, as the clock report does.
+$(VIEW_INPUTS): FORCE | $(VIEW_LAYOUT)
+	$(call digest,$(VIEW_LAYOUT) flow/10_views.tcl $(FLOW_SHARED) $(FLOW_CONSTRAINTS),$(VIEWS_NAME) $(VIEW_SDC_DIR))
 
 # $(call run_views,VIEW,LOG,ENVIRONMENT) runs flow/10_views.tcl for one view
 define run_views
@@ -182,8 +194,7 @@ case_corner = $(word 2,$(subst _, ,$(1)))
 
 .SECONDEXPANSION:
 
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc flow/10_views.tcl $(FLOW_SHARED) \
-		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc $(VIEW_INPUTS) | libs
 	$(call run_views,sdc,sdc_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$< \
 		VIEWS_SDC_SOURCE=$(VIEW_SDC_DIR)/$(call case_mode,$*).sdc)
 	@grep -h "references:" $(FLOW_LOGS)/10_views_sdc_$*.log
@@ -192,8 +203,7 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc flow/
 $(VIEW_WORK)/model_%.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEW_WORK)/model_%.sdc flow/10_views.tcl $(FLOW_SHARED) \
-		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEW_WORK)/model_%.sdc $(VIEW_INPUTS) | libs
 	$(call run_views,model,model_$*,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$<)
 	@grep -h "worst setup slack" $(FLOW_LOGS)/10_views_model_$*.log
 
@@ -201,20 +211,12 @@ $(VIEW_TOP_SDC): constraints/top/axi.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(VIEWS_NAME).lef: flow/10_views.tcl $(FLOW_SHARED) $(FLOW_OUT)/final.odb
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEW_INPUTS)
 	$(call run_views,abstract,abstract)
 
-$(VIEWS_DIR)/$(VIEWS_NAME).v: $(FLOW_OUT)/final.v
+$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME).,v spef gds): $(VIEWS_DIR)/$(VIEWS_NAME).%: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(VIEWS_NAME).spef: $(FLOW_OUT)/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(FLOW_OUT)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_OUT)/final.$* $@
 
 # checks of the views as the top reads them, one mode or corner a session
 VIEW_PERIOD_func = 1250
@@ -232,8 +234,7 @@ $(3) VIEWS_CHECK=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=
 endef
 
 # each port's slacks under the sign-off constraints, for the hand-off files to match
-$(VIEW_WORK)/ports_%.txt: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc $(VIEW_CHECK_FILES) $(FLOW_OUT)/final.odb \
-		$(FLOW_OUT)/final.spef | libs
+$(VIEW_WORK)/ports_%.txt: $$(VIEW_WORK)/$$(call case_mode,$$*).sdc $(VIEW_CHECK_FILES) $(VIEW_INPUTS) | libs
 	$(call check_views,ports,$(VIEW_WORK)/ports_$*.rpt,VIEWS_CORNER=$(call case_corner,$*) VIEWS_SDC=$< VIEWS_PORTS=$@) \
 		|| { tail -n 20 $(VIEW_WORK)/ports_$*.rpt.log; false; }
 
@@ -242,7 +243,7 @@ $(VIEW_WORK)/check_block_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(VIEWS_NAME).l
 	$(call check_views,block,$@,VIEWS_MODE=$* VIEWS_PERIOD=$(VIEW_PERIOD_$*)) || { cat $@; false; }
 
 $(VIEW_WORK)/check_sdc_%.rpt: $(VIEW_CHECK_FILES) $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc $(VIEW_WORK)/ports_%.txt \
-		$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef | libs
+		$(VIEW_INPUTS) | libs
 	$(call check_views,sdc,$@,VIEWS_MODE=$(call case_mode,$*) VIEWS_CORNER=$(call case_corner,$*) \
 		VIEWS_PORTS=$(VIEW_WORK)/ports_$*.txt VIEWS_AXI_CLOCK=axi_clk) || { cat $@; false; }
 

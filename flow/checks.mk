@@ -50,10 +50,17 @@ $(CHECKS_DIR)/place/scan.pass: $(CHECK_PLACED) scripts/scan_shift_sim.py scripts
 	$(call scan_shift,$<,$(@D)/scan)
 	touch $@
 
-$(CHECKS_DIR)/final/scan.pass: $(CHECK_ROUTED) scripts/scan_shift_sim.py scripts/scan_shift_sim_tb.sv $(CHECK_SCRIPTS) $(CHECK_MODELS)
+# A sub-make of a change taken on a routed layout holds that layout as old
+# (make -o), so the routed netlist's checks follow a digest of its content.
+CHECK_ROUTED_INPUTS = $(CHECKS_DIR)/final/inputs.sha256
+
+$(CHECK_ROUTED_INPUTS): FORCE | $(CHECK_ROUTED) $(CHECK_ROUTED_LAYOUT) $(CHECK_SYNTH)
+	$(call digest,$(CHECK_ROUTED) $(CHECK_ROUTED_LAYOUT) $(CHECK_SYNTH),)
+
+$(CHECKS_DIR)/final/scan.pass: $(CHECK_ROUTED_INPUTS) scripts/scan_shift_sim.py scripts/scan_shift_sim_tb.sv $(CHECK_SCRIPTS) $(CHECK_MODELS)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call scan_shift,$<,$(@D)/scan)
+	$(call scan_shift,$(CHECK_ROUTED),$(@D)/scan)
 	touch $@
 
 # reset from X, RTL and netlists
@@ -69,10 +76,10 @@ $(CHECKS_DIR)/place/reset.pass: $(CHECK_PLACED) scripts/reset_xcheck.py scripts/
 	$(call reset_from_x,--netlist $<,$(@D)/reset)
 	touch $@
 
-$(CHECKS_DIR)/final/reset.pass: $(CHECK_ROUTED) scripts/reset_xcheck.py scripts/reset_xcheck_tb.sv $(CHECK_SCRIPTS) $(CHECK_MODELS)
+$(CHECKS_DIR)/final/reset.pass: $(CHECK_ROUTED_INPUTS) scripts/reset_xcheck.py scripts/reset_xcheck_tb.sv $(CHECK_SCRIPTS) $(CHECK_MODELS)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call reset_from_x,--netlist $<,$(@D)/reset)
+	$(call reset_from_x,--netlist $(CHECK_ROUTED),$(@D)/reset)
 	touch $@
 
 # cells by threshold voltage and type, SLVT share, utilization
@@ -82,7 +89,7 @@ $(CHECKS_DIR)/place/cells.pass: $(CHECK_PLACED) $(CHECK_PLACED_LAYOUT) $(CHECK_S
 	$(call count_cells,$(CHECK_PLACED),$(CHECK_PLACED_LAYOUT),$(@D)/cells.rpt)
 	touch $@
 
-$(CHECKS_DIR)/final/cells.pass: $(CHECK_ROUTED) $(CHECK_ROUTED_LAYOUT) $(CHECK_SYNTH) scripts/count_cells.py $(CHECK_SCRIPTS)
+$(CHECKS_DIR)/final/cells.pass: $(CHECK_ROUTED_INPUTS) scripts/count_cells.py $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(call count_cells,$(CHECK_ROUTED),$(CHECK_ROUTED_LAYOUT),$(@D)/cells.rpt)

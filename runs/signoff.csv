@@ -29,6 +29,22 @@ altair_map_1ghz,setup_slack_ns,0.102355
 altair_map_1ghz,synth_cells,33696
 altair_map_1ghz,timed_endpoints,29749
 altair_map_1ghz,wire_length_um,249378
+altair_map_8bit,bench_pairs_per_64_cycles,48
+altair_map_8bit,bench_workload_end_ns,13820
+altair_map_8bit,bench_workload_start_ns,983
+altair_map_8bit,cell_area_um2,5043.06
+altair_map_8bit,core_area_um2,13344.2
+altair_map_8bit,die_area_um2,13858.6
+altair_map_8bit,excepted_endpoints,0
+altair_map_8bit,exceptions,4
+altair_map_8bit,hold_slack_ns,0.016934
+altair_map_8bit,period_ns,1.25
+altair_map_8bit,power_mw,72.0979
+altair_map_8bit,setup_slack_ns,0.183317
+altair_map_8bit,synth_cells,29118
+altair_map_8bit,timed_endpoints,25693
+altair_map_8bit,wire_length_um,225276
+altair_map_8bit,workload_power_mw,26.0979
 altair_map_compact,bench_pairs_per_64_cycles,48
 altair_map_compact,bench_workload_end_ns,13820
 altair_map_compact,bench_workload_start_ns,983

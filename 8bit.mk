@@ -14,6 +14,19 @@
 #   make 8bit-equiv         the routed netlist proved equal to the derivative's RTL
 #                           (8bit-equiv-place, 8bit-equiv-synth: placed, synthesis)
 #   make 8bit-early         sign-off's early checks on the placed layout
+#   make 8bit-test-inputs   test_mode and scan_en timed at the shift clock alone
+#   make 8bit-bench         the bench's runs at width 8 (8bit-bench-case: its failing case)
+#   make 8bit-compare       every bench run traced on the derivative and on the low-power
+#                           revision's RTL at width 8, compared cycle by cycle
+#   make 8bit-mutants       mutants of the series' RTL lines, judged by the bench and
+#                           the comparison
+#   make 8bit-views         hand-off views, the abstract held to the production part's
+#                           pin edges and order
+#   make 8bit-clock-report  insertion delay, skew and macro clock pins at each corner
+#   make 8bit-checks        own checks on the RTL and the placed and routed netlists,
+#                           floorplan check
+#   make 8bit-wires         routed wire and vias by layer, beside the compact derivative's
+#   make 8bit-power         power breakdown and its table against the compact derivative's
 #   make 8bit-trials        the floorplan trials to global route, tabulated
 #   make signoff-8bit       all of the derivative's checks and its whole sign-off
 #
@@ -39,7 +52,8 @@ bit8_list = $(call design_list,$(1),$(BIT8_DESIGN))
 
 # the derivative's bench, its failing case, the comparison with the low-power
 # revision's RTL at width 8, mutants of its series and the synthesis proof
-BIT8_FUNCTION_STEPS = 8bit-bench 8bit-bench-case 8bit-compare 8bit-compare-case 8bit-mutants 8bit-equiv-synth
+BIT8_FUNCTION_STEPS = 8bit-bench 8bit-bench-case 8bit-compare 8bit-compare-case 8bit-compare-width-case \
+	8bit-compare-spare-case 8bit-mutants 8bit-equiv-synth
 
 .PHONY: 8bit-source 8bit-synth 8bit-place 8bit-cts 8bit-route-global 8bit 8bit-macro-count 8bit-equiv \
 	8bit-equiv-place 8bit-equiv-synth 8bit-early signoff-8bit
@@ -384,3 +398,115 @@ $(BIT8_CASES)/width10_bins/bench.log: $(BIT8_DESIGN) $(LP_BENCH_MODELS)
 		&& grep -q '^BENCH PASS' $@.new; then echo "the bench passed the preload run with the bins of width 10" >&2; false; fi
 	grep -m 1 "directed counter .* took no count" $@.new
 	mv $@.new $@
+
+# Per-cycle traces of the derivative and of the low-power revision's RTL,
+# both under the derivative's bench, the revision's at width 8 through a
+# parameter override on the bench's instance: each output after both core
+# edges and each access that a macro takes. The revision's third store column
+# must be written with zero data only, and its read data is held at all ones
+# in its runs, so that any use of it shows; the derivative must have no such
+# column. Every run's trace must give the derivative's width.
+.PHONY: 8bit-compare 8bit-compare-case 8bit-compare-width-case 8bit-compare-spare-case 8bit-mutants
+
+BIT8_MODELS = $(LP_BENCH_MODELS)
+BIT8_OVERRIDE = tests/8bit/width_override.sv
+BIT8_COMPARE = python3 tests/lp/compare_traces.py --monitor tests/lp/port_trace.sv $(addprefix --model ,$(BIT8_MODELS)) \
+	--simulator "$(SIM_FILES)" --revised-bench --width $(BIT8_WIDTH) --spare-column 2
+BIT8_AT_WIDTH = --reference-file $(BIT8_OVERRIDE) --reference-top amap_width_override
+BIT8_COMPARE_INPUTS = $(LP_DESIGN) $(BIT8_DESIGN) $(BIT8_MODELS) $(BIT8_OVERRIDE) tests/lp/compare_traces.py \
+	tests/lp/port_trace.sv
+
+8bit-compare: $(BIT8_DIR)/compare/pass
+
+$(BIT8_DIR)/compare/pass: $(BIT8_COMPARE_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(BIT8_COMPARE) $(BIT8_AT_WIDTH) --reference $(LP_DESIGN) --revised $(BIT8_DESIGN) --out $(@D)/runs \
+		> $(@D)/compare.log 2>&1 || { cat $(@D)/compare.log; false; }
+	cat $(@D)/compare.log
+	touch $@
+
+# Failing cases of the comparison, each on the workload: the derivative with
+# its store's two columns read crosswise; the revision without the width
+# override; and copies of the revision whose third column is written with
+# ones, or is ORed into the read data.
+8bit-compare-case: $(BIT8_CASES)/read_column/compare.log
+
+8bit-compare-width-case: $(BIT8_CASES)/width/compare.log
+
+8bit-compare-spare-case: $(BIT8_CASES)/spare_write/compare.log $(BIT8_CASES)/spare_read/compare.log
+
+$(BIT8_CASES)/read_column/compare.log: $(BIT8_COMPARE_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(BIT8_SRC)/rtl $(@D)/rtl
+	sed 's/read_word\[64\*column +: 64\]/read_word[64*(1 - column) +: 64]/' $(BIT8_SRC)/rtl/amap_metric_store.sv \
+		> $(@D)/rtl/amap_metric_store.sv
+	! cmp -s $(BIT8_SRC)/rtl/amap_metric_store.sv $(@D)/rtl/amap_metric_store.sv
+	sed 's|"$(BIT8_SRC)/rtl/|"$(@D)/rtl/|' $(BIT8_DESIGN) > $(@D)/design.json
+	if $(BIT8_COMPARE) $(BIT8_AT_WIDTH) --reference $(LP_DESIGN) --revised $(@D)/design.json --out $(@D)/runs workload \
+		> $@.new 2>&1; then echo "the comparison passed the store's columns read crosswise" >&2; false; fi
+	grep -m 1 -A 2 "first difference at cycle" $@.new
+	mv $@.new $@
+
+$(BIT8_CASES)/width/compare.log: $(BIT8_COMPARE_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	if $(BIT8_COMPARE) --reference $(LP_DESIGN) --revised $(BIT8_DESIGN) --out $(@D)/runs workload > $@.new 2>&1; then \
+		echo "the comparison passed the revision at its own width" >&2; false; fi
+	grep "reference: trace at width 10, not $(BIT8_WIDTH)" $@.new
+	mv $@.new $@
+
+$(BIT8_CASES)/spare_write/compare.log: CASE_EDIT = s/{{(192 - USED){1'b0}}/{{(192 - USED){1'b1}}/
+$(BIT8_CASES)/spare_write/compare.log: CASE_MESSAGE = store column 2 written with non-zero data
+
+$(BIT8_CASES)/spare_read/compare.log: CASE_EDIT = s/read_data = read_word\[USED-1:0\];/read_data = read_word[USED-1:0] | read_word[191:USED];/
+$(BIT8_CASES)/spare_read/compare.log: CASE_MESSAGE = first difference at cycle
+
+$(BIT8_CASES)/spare_%/compare.log: $(BIT8_COMPARE_INPUTS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(LP_SRC)/rtl $(@D)/rtl
+	sed "$(CASE_EDIT)" $(LP_SRC)/rtl/amap_metric_store.sv > $(@D)/rtl/amap_metric_store.sv
+	! cmp -s $(LP_SRC)/rtl/amap_metric_store.sv $(@D)/rtl/amap_metric_store.sv
+	sed 's|"$(LP_SRC)/rtl/|"$(@D)/rtl/|' $(LP_DESIGN) > $(@D)/reference.json
+	if $(BIT8_COMPARE) $(BIT8_AT_WIDTH) --reference $(@D)/reference.json --revised $(BIT8_DESIGN) --out $(@D)/runs workload \
+		> $@.new 2>&1; then echo "the comparison passed the case spare_$*" >&2; false; fi
+	grep -m 1 -A 2 "$(CASE_MESSAGE)" $@.new
+	mv $@.new $@
+
+# Mutants of the series' RTL lines, its constants and arithmetic operators
+# included, judged by the bench's runs with the low-power macro models. A
+# mutant that survives them is judged again by the comparison above on the
+# same runs. Those listed in tests/8bit/equal_mutants.txt change no macro pin
+# and no output, so they must survive both, and every other must be caught.
+BIT8_MUTANT_RUNS = workload reset
+BIT8_EQUAL_MUTANTS = tests/8bit/equal_mutants.txt
+bit8_mutants = python3 scripts/patch_mutants.py eco/8bit/0001-8bit-rtl.patch $(BIT8_MUTANT_RUNS) --arithmetic \
+	--tree $(BIT8_SRC) $(addprefix --model ,$(abspath $(BIT8_MODELS))) --simulator "$(SIM_FILES)" --jobs 1
+
+8bit-mutants: $(BIT8_DIR)/mutants/pass
+
+$(BIT8_DIR)/mutants/pass: $(BIT8_COMPARE_INPUTS) scripts/patch_mutants.py $(BIT8_EQUAL_MUTANTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(bit8_mutants) --out $(@D)/bench > $(@D)/bench.log 2>&1 || true
+	grep -q "^[0-9]* drawn, " $(@D)/bench.log || { tail -n 20 $(@D)/bench.log; false; }
+	: > $(@D)/compare.log
+	sed -n 's/^FAIL survived: \(m[0-9]*\) /\1 /p' $(@D)/bench.log | while read -r mutant change; do \
+		tree=$(abspath $(@D))/bench/$$mutant/tree; \
+		sed 's|"$(BIT8_SRC)/rtl/|"'"$$tree"'/rtl/|' $(BIT8_DESIGN) > $$tree/revised.json; \
+		echo "$$mutant $$change" >> $(@D)/compare.log; \
+		if ! $(BIT8_COMPARE) $(BIT8_AT_WIDTH) --reference $(LP_DESIGN) --revised $$tree/revised.json \
+			--out $(@D)/compare/$$mutant $(BIT8_MUTANT_RUNS) >> $(@D)/compare.log 2>&1; then \
+			echo "$$mutant $$change: survives the bench, caught by the comparison"; \
+		elif grep -qxF "$$change" $(BIT8_EQUAL_MUTANTS); then \
+			echo "$$mutant $$change: equal, survives the bench and the comparison"; \
+		else echo "FAIL $$mutant $$change survives the bench and the comparison"; fi; \
+	done | tee $(@D)/survivors.log
+	grep "^m[0-9]* .*: \(caught\|stillborn\)" $(@D)/bench.log | cat - $(@D)/survivors.log | sort > $(@D)/verdicts.log
+	grep "^[0-9]* drawn, " $(@D)/bench.log
+	! grep -q "^FAIL" $(@D)/survivors.log
+	test $$(grep -c ": equal," $(@D)/survivors.log) = $$(grep -c "^rtl/" $(BIT8_EQUAL_MUTANTS)) \
+		|| { echo "a mutant listed as equal was caught or not drawn" >&2; false; }
+	touch $@

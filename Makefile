@@ -10,11 +10,12 @@
 #   make bench       sign-off lock, design and testbench checks
 #   make early       sign-off constraint and tap checks on the placed layout
 #   make ci          all that CI runs
-#   make signoff     the whole sign-off of the closed design, the late change, the overflow
-#                    interrupt's metal-only change and the 1 GHz grade, outside CI
+#   make signoff     the whole sign-off of every design, outside CI
 #   make eco         the late change taken on the closed layout (eco.mk)
 #   make metal       the overflow interrupt wired on the late change's layout (metal.mk)
 #   make grade-place the 1 GHz grade through placement (grade.mk)
+#   make lp, compact, 8bit  the low-power revision and its two derivatives' layouts
+#                    (lp.mk, compact.mk, 8bit.mk)
 #
 # The tools and their options are named in tools/tools.mk.
 
@@ -234,6 +235,15 @@ include lp.mk
 include compact.mk
 include power_breakdown.mk
 include 8bit.mk
+
+# CI builds the shared sources and the low-power revision's netlist first,
+# then runs three lanes of steps side by side; every step of CI_STEPS stands
+# in exactly one lane.
+CI_PREPARE = tool-versions flow-include libs eco-source metal-source lp-source 8bit-source lp-synth
+CI_LANE_1 = bench synth place floorplan-check equiv early checks $(GRADE_CI_STEPS) lp-place lp-test-inputs lp-early \
+	lp-equiv-place
+CI_LANE_2 = $(METAL_CI_STEPS) $(LP_FUNCTION_STEPS) $(COMPACT_CI_STEPS)
+CI_LANE_3 = $(BIT8_CI_STEPS)
 
 FORCE:
 

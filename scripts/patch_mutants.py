@@ -17,6 +17,8 @@ SIZED_BINARY = re.compile(r"(\d+)'b([01]+)")
 BIT_SELECT = re.compile(r"\[(\d+)\]")
 PART_SELECT = re.compile(r"\[(\d+):(\d+)\]")
 NAME = re.compile(r"[A-Za-z_]\w*(?:\[[^\]]*\])?")
+DECIMAL = re.compile(r"(?<![\w'.$])\d+(?![\w'.])")
+ARITHMETIC = re.compile(r"(?<![+\-*(])([+\-*<])(?![+\-*:=>)<])")
 KEYWORDS = {"assign", "logic", "wire", "reg", "begin", "end", "if", "else", "case", "endcase", "always_ff",
             "always_comb", "posedge", "negedge", "or", "and", "not"}
 BENCH_START = re.compile(r"^test \S+, seed", re.MULTILINE)
@@ -167,7 +169,32 @@ def mutations(code):
     return found
 
 
-def draw(patch_path, tree):
+def arithmetic_mutations(code):
+    """(mutated code, change) for the constants and operators of sizes and counts"""
+    found = []
+    selects = [match.span() for pattern in (BIT_SELECT, PART_SELECT) for match in pattern.finditer(code)]
+
+    # each decimal constant one up and one down, away from the selects above
+    for match in DECIMAL.finditer(code):
+        if any(start <= match.start() < end for start, end in selects):
+            continue
+        value = int(match.group())
+        for new in (value - 1, value + 1):
+            if new >= 0:
+                found.append((code[:match.start()] + str(new) + code[match.end():], f"{value} -> {new}"))
+
+    # + and - swapped, * made a division and < inclusive; a division is never
+    # made a product, which at these operands elaborates thousands of macros
+    swaps = {"+": "-", "-": "+", "*": "/", "<": "<="}
+    for match in ARITHMETIC.finditer(code):
+        operator = match.group(1)
+        if not is_binary(code, match.start()):
+            continue
+        found.append((code[:match.start()] + swaps[operator] + code[match.end():], f"{operator} -> {swaps[operator]}"))
+    return found
+
+
+def draw(patch_path, tree, arithmetic=False):
     drawn = []
     for path, line, text in added_lines(patch_path):
         if not path.endswith((".sv", ".v")):
@@ -180,7 +207,7 @@ def draw(patch_path, tree):
         code, comment = split_comment(text)
         if not code.strip():
             continue
-        for mutated, change in mutations(code):
+        for mutated, change in mutations(code) + (arithmetic_mutations(code) if arithmetic else []):
             drawn.append({"file": path, "line": line, "change": change, "text": mutated + comment})
     return drawn
 
@@ -283,6 +310,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--count", type=int, default=0, help="mutants drawn at random, 0 for all")
+    parser.add_argument("--arithmetic", action="store_true",
+                        help="also mutate decimal constants and the operators + - * <")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one run")
     args = parser.parse_args()
@@ -297,7 +326,7 @@ def main():
 
     try:
         runs = design_runs(args.tree, args.runs)
-        mutants = draw(args.patch, args.tree)
+        mutants = draw(args.patch, args.tree, args.arithmetic)
     except (PatchError, OSError, KeyError, ValueError) as error:
         print(f"FAIL {error}")
         return 2

@@ -1,6 +1,8 @@
 // Bound into the top, so that two versions of the RTL can be compared under
 // the same bench run. +trace=PATH names the file.
-module amap_port_trace (
+module amap_port_trace #(
+  parameter int SM_WIDTH = 10
+) (
   input logic        clk,
   input logic        smp_ready,
   input logic        axi_awready,
@@ -26,6 +28,7 @@ module amap_port_trace (
     trace = $fopen(path, "w");
     if (trace == 0)
       $fatal(1, "cannot write %s", path);
+    $fdisplay(trace, "# width %0d", SM_WIDTH);
   end
 
   // Cycles are counted at the falling edge, so that a macro clocked by clk
@@ -56,20 +59,6 @@ module amap_port_trace (
                   u_histogram.g_macro[m].u_counters.u_regfile.wen_in);
   end
 
-  for (genvar c = 0; c < 3; c++) begin : g_store
-    always @(posedge u_detector.u_store.g_column[c].u_regfile.u_regfile.rclk)
-      if (u_detector.u_store.g_column[c].u_regfile.u_regfile.ren_in !== 1'b0)
-        $fdisplay(trace, "%0d store %0d read %h %b", cycle, c, u_detector.u_store.g_column[c].u_regfile.u_regfile.raddr_in,
-                  u_detector.u_store.g_column[c].u_regfile.u_regfile.ren_in);
-
-    always @(posedge u_detector.u_store.g_column[c].u_regfile.u_regfile.wclk)
-      if (u_detector.u_store.g_column[c].u_regfile.u_regfile.wen_in !== 1'b0)
-        $fdisplay(trace, "%0d store %0d write %h %h %b", cycle, c,
-                  u_detector.u_store.g_column[c].u_regfile.u_regfile.waddr_in,
-                  u_detector.u_store.g_column[c].u_regfile.u_regfile.wdata_in,
-                  u_detector.u_store.g_column[c].u_regfile.u_regfile.wen_in);
-  end
-
   for (genvar b = 0; b < 4; b++) begin : g_bank
     always @(posedge u_window_writer.g_bank[b].u_bank.u_ram.clk)
       if (u_window_writer.g_bank[b].u_bank.u_ram.ce_in !== 1'b0)
@@ -80,4 +69,45 @@ module amap_port_trace (
 
 endmodule
 
-bind altair_map amap_port_trace u_port_trace (.*);
+// Bound into every register file, so that the store's columns are traced
+// as the design elaborates them, however many there are. The column is read
+// from the instance's path, and the lines go into the port trace's file at
+// its cycle count.
+module amap_store_trace;
+
+  string prefix = "u_store.g_column[";
+  int    column = -1;
+
+  initial begin
+    string path;
+    int    spare;
+    path = $sformatf("%m");
+    for (int i = 0; i + prefix.len() < path.len(); i++)
+      if (path.substr(i, i + prefix.len() - 1) == prefix)
+        void'($sscanf(path.substr(i + prefix.len(), path.len() - 1), "%d", column));
+    if (column >= 0) begin
+      wait (u_port_trace.trace != 0);
+      $fdisplay(u_port_trace.trace, "# store column %0d", column);
+
+      // A spare column's read data is held at all ones for the whole run,
+      // so that any use of it shows in the outputs or in another macro's
+      // access.
+      if ($value$plusargs("spare_column=%d", spare) && spare == column)
+        force u_regfile.rdata_out = '1;
+    end
+  end
+
+  always @(posedge u_regfile.rclk)
+    if (column >= 0 && u_regfile.ren_in !== 1'b0)
+      $fdisplay(u_port_trace.trace, "%0d store %0d read %h %b", u_port_trace.cycle, column, u_regfile.raddr_in,
+                u_regfile.ren_in);
+
+  always @(posedge u_regfile.wclk)
+    if (column >= 0 && u_regfile.wen_in !== 1'b0)
+      $fdisplay(u_port_trace.trace, "%0d store %0d write %h %h %b", u_port_trace.cycle, column, u_regfile.waddr_in,
+                u_regfile.wdata_in, u_regfile.wen_in);
+
+endmodule
+
+bind altair_map amap_port_trace #(.SM_WIDTH(SM_WIDTH)) u_port_trace (.*);
+bind amap_regfile amap_store_trace u_store_trace ();

@@ -338,6 +338,22 @@ def store_net(head, instances):
         instances.setdefault(instance.replace("\\", ""), set()).add(pin)
 
 
+def goal_offset(config_path):
+    """the X of a workload goal 'power_mw - X' in the configuration or its includes, else GOAL_OFFSET_MW"""
+    path = config_path
+    while path:
+        with open(path, "rb") as config:
+            data = tomllib.load(config)
+        for goal in data.get("goal", []):
+            if goal.get("figure") == "workload_power_mw":
+                match = re.fullmatch(r"power_mw\s*-\s*([0-9.]+)", goal.get("value", ""))
+                if not match:
+                    raise InputError(f"{path}: workload goal '{goal.get('value')}' is not power_mw - MW")
+                return float(match.group(1))
+        path = data.get("include")
+    return GOAL_OFFSET_MW
+
+
 def read_allowance(config_path, pairs):
     allowance = {}
     if config_path:
@@ -549,7 +565,8 @@ def report(result):
         count = result["counts"].get(cell, 0)
         rows.append([f"allowance {cell} ({count} x {value:.2f} mW)", mw(count * value)])
     rows.append(["workload power (power_mw less allowance)", mw(result["workload_mw"])])
-    rows.append([f"goal figure power_mw - {GOAL_OFFSET_MW:.1f}", mw(figures["power_mw"] - GOAL_OFFSET_MW)])
+    offset = result["goal_offset"]
+    rows.append([f"goal figure power_mw - {offset:.1f}", mw(figures["power_mw"] - offset)])
     for name in ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro", "pad"):
         rows.append([f"{name}_power_mw", mw(figures[f"{name}_power_mw"])])
     rows.append(["macro power less allowance", mw(figures["macro_power_mw"] - result["allowance_mw"])])
@@ -682,8 +699,9 @@ def store_explanation(result):
 def compare(before, after):
     out = [f"# Power before and after: {before['name']} and {after['name']}", ""]
     out.append(f"Before: {before['folder']}. After: {after['folder']}. Workload power is power_mw less each "
-               f"folder's own allowance. The goal figure is power_mw less {GOAL_OFFSET_MW:.1f} mW, which is the "
-               f"workload power only where the allowance is {GOAL_OFFSET_MW:.1f} mW. The clock, sequential and "
+               f"folder's own allowance. The goal figure is power_mw less each folder's goal offset, "
+               f"{before['goal_offset']:.1f} and {after['goal_offset']:.1f} mW, which is the workload power only where "
+               "the allowance equals it. The clock, sequential and "
                "combinational rows are sign-off's own figures, and the macro rows are summed from its instances.")
     out.append("")
     rows = []
@@ -693,8 +711,8 @@ def compare(before, after):
 
     add("power_mw", before["figures"]["power_mw"], after["figures"]["power_mw"])
     add("allowance", before["allowance_mw"], after["allowance_mw"])
-    add(f"goal figure power_mw - {GOAL_OFFSET_MW:.1f}", before["figures"]["power_mw"] - GOAL_OFFSET_MW,
-        after["figures"]["power_mw"] - GOAL_OFFSET_MW)
+    add("goal figure", before["figures"]["power_mw"] - before["goal_offset"],
+        after["figures"]["power_mw"] - after["goal_offset"])
     add("workload power", before["workload_mw"], after["workload_mw"])
     add("clock (sign-off)", before["figures"]["clock_power_mw"], after["figures"]["clock_power_mw"])
     add("sequential (sign-off)", before["figures"]["sequential_power_mw"], after["figures"]["sequential_power_mw"])
@@ -734,11 +752,14 @@ def main():
         if args.command == "report":
             result = breakdown(args.folder, read_allowance(args.config, args.allowance), args.layout,
                                args.lib or None)
+            result["goal_offset"] = goal_offset(args.config)
             text = report(result)
         else:
             results = [breakdown(getattr(args, side), read_allowance(getattr(args, f"{side}_config"),
                                                                      getattr(args, f"{side}_allowance")))
                        for side in ("before", "after")]
+            for side, result in zip(("before", "after"), results):
+                result["goal_offset"] = goal_offset(getattr(args, f"{side}_config"))
             text = compare(*results)
     except (InputError, OSError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"power breakdown: {error}", file=sys.stderr)

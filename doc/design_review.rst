@@ -574,3 +574,80 @@ each finding changed the plan; the first was adopted in part.
        +126.2 ps and +243.1 ps in the chosen floorplan (c07), which global
        routing finished with no overflow. Sign-off setup at SS on the routed
        derivative, run c08: +125.7 ps.
+
+
+Review of the 8-bit derivative
+------------------------------
+
+The plan of the 8-bit derivative was reviewed before its RTL series and
+first trial, and each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-33
+     - serious
+     - The make file sets ``SM_WIDTH`` to 10 and passes it to synthesis,
+       equivalence and the reset check. A derivative rule copied from the
+       low-power revision's synthesizes the width-8 RTL at 10: a 160-bit
+       word, three store macros, 15 macros and about 33,800 cells, while
+       equivalence and the reset check also run at 10 and pass, the bench
+       runs at 8 and passes, and the cell ceiling does not notice.
+     - The derivative's make file takes its width from its own setting (8)
+       for synthesis, every equivalence proof and the reset check, and a
+       check fails unless its synthesis and placed netlists hold exactly 10
+       register files, two of them in the store, and 4 sample banks.
+     - ``make 8bit-macro-count``: both netlists pass, and the derivative's
+       RTL synthesized at width 10 fails with 11 register files, 3 in the
+       store. Synthesis at width 8, run e03: 29,118 cells.
+   * - DR-34
+     - serious
+     - ``|L|`` is at most ``4 * Dmax`` = 60 at width 8, so the bins at
+       ``BIN_SHIFT`` 0 run from 4 to 124. The preload run preloads counters
+       near full scale at bins 127 and 0 and runs noise-free data that lands
+       in bins 113 and 124: none of them is ever counted, so the run passes
+       without testing a counter near full scale, and coverage and mutants
+       lose the clamp's lines.
+     - The bench patch of the derivative, written apart from its RTL
+       series, moves the preload run's counters to bins 113, 124, 15 and 4
+       and checks that every directed counter takes a count. The
+       specification and the derivative's page give the bound and the bins
+       reached; the clamp's lines are unreachable at width 8.
+     - ``make 8bit-bench``: every run passes at 1.25 ns. ``make
+       8bit-bench-case``: the copy with the width-10 bins stops with
+       "directed counter group 1 bin 127 half 1 of set 1 took no count".
+   * - DR-35
+     - minor
+     - A mutant that gives the store three columns at width 8 is the
+       plan's own reference (a third macro written with zeros, never read),
+       so the bench, the assertions and a trace comparison all pass it. The
+       bench instantiates the top with no parameter, so the low-power RTL
+       reaches width 8 only by an override or an edited default, and an
+       edited default would no longer be that RTL.
+     - The reference is the low-power revision's RTL elaborated at width 8
+       by an override on the bench's instance, its files unchanged. The
+       three-column mutant is listed as equal at the ports. The plan had
+       the macro count of DR-33 catch it, but synthesis drops a store macro
+       that nothing reads, so the trace comparison, which sees the third
+       macro's accesses, catches it instead.
+     - ``make 8bit-compare`` on every bench run, each trace at width 8.
+       ``make 8bit-mutants``: the mutants that give the store three columns
+       survive the bench and are caught by the comparison. One of them
+       synthesized at width 8 gave two store macros, so the macro count
+       passes it.
+   * - DR-36
+     - minor
+     - The requirements list three stores and 15 macros; the derivative
+       has two stores and 14, and the plan carried every target over without
+       saying so.
+     - The derivative's specification states the two-macro store and its
+       14 macros as its own requirement, with the reason (at 8 bits a third
+       store would hold only zeros), and the hand-off notes repeat it.
+     - The derivative's floorplan check counts 4 banks, 2 stores and 8
+       histogram macros (``make 8bit-floorplan-check``).

@@ -6,14 +6,14 @@ Altair-MAP is delivered to the SoC as a hardened block.
 final layout, after the clock tree, routing and extraction, and then reads
 them back as a top would.
 Each other part writes its own set the same way into its build folder
-(``make eco-views``, ``metal-views``, ``grade-views``, ``lp-views`` and
-``compact-views``), with files named after the part, such as
-``altair_map_lp.lef`` and ``altair_map_compact_func_slow.lib``.
+(``make eco-views``, ``metal-views``, ``grade-views``, ``lp-views``,
+``compact-views`` and ``8bit-views``), with files named after the part,
+such as ``altair_map_lp.lef`` and ``altair_map_compact_func_slow.lib``.
 ``make signoff`` builds them all.
 None of these files is committed.
 
 Every view names the block ``altair_map``.
-All parts but the compact derivative have the same ports, outline and pins,
+All parts but the two derivatives have the same ports, outline and pins,
 so any of them stands in for another at a top.
 The late change and the interrupt keep the closed layout's pins, which
 sign-off's frozen check holds, and the 1 GHz grade's and the low-power
@@ -27,6 +27,21 @@ An integrator tells the two abstracts apart by the file name and by the
 ``SIZE`` line of the macro, and the timing models by their library names
 (``altair_map_compact_func_slow`` against ``altair_map_func_slow``).
 A top must not read both, since they define the same cell.
+
+The 8-bit derivative (``altair_map_8bit``) is made for a cost-reduced SoC's
+slot and is no drop-in part for the others either.
+Its function differs from every other part's by the state-metric width:
+it decodes with 8-bit metrics and 9-bit LLRs, so the same samples give other
+histogram counts, and firmware sets ``SCALE`` and ``BIN_SHIFT`` for it
+(8-bit derivative, Function at width 8).
+Its memory list differs too: the forward-metric store is two macros, not
+three, since at 8 bits a third would hold only zeros, so the block has 14
+macros.
+Its abstract is 144.18 x 96.12 um, with the same pins on the same edges in
+the same order at other coordinates.
+An integrator tells its files apart by the name (``altair_map_8bit.lef``,
+``altair_map_8bit_func_slow.lib``), by the ``SIZE`` line of the macro and
+by the timing models' library names.
 
 Views
 -----

@@ -95,3 +95,28 @@ Power
 The block's supply pins are its M9 straps, VDD and VSS.
 The block's own static drop limit is 3% of the supply, which is the share
 given to this level of the hierarchy.
+
+8-bit derivative
+----------------
+
+The 8-bit derivative (``altair_map_8bit``) has the ports, registers,
+clocks, port timing and test access described above, in a 144.18 x
+96.12 um outline.
+It decodes with 8-bit state metrics, so ``Dmax`` is 15, ``Bmax`` 30 and
+the LLRs 9 bits wide.
+``|L|`` is at most 60, and at ``BIN_SHIFT`` 0 the bins reached run from 4
+to 124, so no count ever lands in bins 0 to 3 or 125 to 127.
+
+================  ===========================================================
+setting           on the 8-bit derivative, against a 10-bit part
+================  ===========================================================
+``SCALE``         2 higher, since a distance saturates at 15, not 63
+``BIN_SHIFT``     2 lower, down to 0, to spread the LLRs over about the same
+                  bins
+================  ===========================================================
+
+The counts then follow a 10-bit part's only to within the rounding of the
+coarser metrics, so margin limits set on a 10-bit part must be set again
+on this one.
+The derivative has 14 macros, with a forward-metric store of two macros,
+and its drop analysis counts 46.0 mW for them at full activity.

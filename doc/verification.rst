@@ -233,6 +233,10 @@ because the testbench takes the core period from that argument.
 The low-power revision runs them with ``make lp-checks`` into
 ``build/lp/checks``, and its own function checks are described with it
 (Altair-MAP low-power revision, Verification).
+The compact derivative runs them with ``make compact-checks`` and the 8-bit
+derivative with ``make 8bit-checks``, which also runs the reset check on the
+RTL at the derivative's width of 8, and whose bench, trace comparison and
+mutants are described with it (Altair-MAP 8-bit derivative, Verification).
 A bench run of any patched design file, and a run of the project's mutant
 script, passes only when it prints ``BENCH PASS`` and the simulator exits
 with status 0, because an ``$error`` lets the simulator go on to the end of

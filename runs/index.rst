@@ -491,6 +491,46 @@ A record of each run stands beside this table.
      - 0
      - 5,875 um2
      - `c01 to c08 the compact derivative's floorplan and layout <c01_compact_derivative.rst>`_
+   * - e01
+     - 52fc6e6, again at 51b1846
+     - 8-bit trial: one store above the banks, one in the second column
+     - +159.4 / +248.9 (after global route)
+     - 0
+     - +20.0
+     - 1
+     - not routed
+     - 5,117 um2 with taps
+     - `e01 to e03 the 8-bit derivative's floorplan and layout <e01_8bit_derivative.rst>`_
+   * - e02
+     - 52fc6e6, again at 51b1846
+     - 8-bit trial: the banks alone, both stores in the second column (chosen)
+     - +167.9 / +166.9 (after global route)
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     - 5,124 um2 with taps
+     - `e01 to e03 the 8-bit derivative's floorplan and layout <e01_8bit_derivative.rst>`_
+   * - e03
+     - dedd2fd, layout of 51b1846
+     - 8-bit derivative routed, whole sign-off with --record, SIGNOFF PASS, record row written
+     - +183.3 / in the func worst slack
+     - 0
+     - +16.9
+     - 0 at global route
+     - 0
+     - 5,043 um2
+     - `e01 to e03 the 8-bit derivative's floorplan and layout <e01_8bit_derivative.rst>`_
+   * - u01
+     - 52fc6e6 with the views rules of 46a878b
+     - compact derivative's views and clock report in a reused build after a layout change
+     - not timed
+     - 
+     - not timed
+     - 
+     - 
+     - 
+     - `u01 views and clock report in a reused build <u01_views_reused_build.rst>`_
    * - r21
      - a2cf9f2
      - release 1.5 sign-off of six designs, SIGNOFF PASS six times, records compared

@@ -332,6 +332,31 @@ check                             what it shows
                                   floorplan check
 ================================  ==========================================================
 
+The bench patch (``eco/8bit/0002-8bit-bench.patch``) sets the bench's
+width to 8, so the reference model runs at 8 and keeps its spread
+assertion (``3 * Bmax`` = 90, below 2^7).
+It moves the preload run's four directed counters from bins 127 and 0 to
+bins that noise-free data reaches at width 8: ones give L of +49 and +60
+on tracks 0 and 1 (bins 113 and 124) and zeros -49 and -60 (bins 15 and 4).
+The two zeros counters are now preloaded into the set that fills next,
+since the first set counts only ones before it is released; in the locked
+bench they stood in that first set and took no count at width 10 either.
+No other run needed moving: every other directed case aims at L = 0, bin
+64, at any width, and the extremes, noise-free, events and drain runs name
+no bins.
+The patch also touches these lines:
+
+- the directed-counter check itself: a table of directed counters, a
+  function that marks one and a function that fails the run when a marked
+  counter took no count from its set's windows at read-back, called from
+  both reconcile tasks;
+- the late change's overflow case, which now marks the counters that it
+  reads back at each stage, since its first stage could otherwise pass
+  with nothing counted;
+- the end of each run, which fails when a marked counter was never read
+  back, so that an unjudged counter is never a silent pass;
+- the preload run's comment, which gives the width-8 LLRs and bins.
+
 The reference of the comparison is the low-power revision's RTL, its files
 unchanged, with the derivative's bench and a parameter override on the
 bench's instance (``tests/8bit/width_override.sv``); every trace states the

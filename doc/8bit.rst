@@ -89,7 +89,7 @@ derivative's synthesis netlist at width 8
 ================================  ===========================  ===========================
 quantity                          compact derivative (c08)     8-bit derivative (e03)
 ================================  ===========================  ===========================
-cells after synthesis             33,777                       29,132
+cells after synthesis             33,777                       29,118
 die                               151.47 x 100.98 um,          144.18 x 96.12 um,
                                   15,295.4 um2                 13,858.6 um2
 core, 1.08 um inside the die      149.31 x 98.82 um,           142.02 x 93.96 um,
@@ -365,8 +365,9 @@ width that the design elaborated, and the comparison fails unless both are
 The mutants that give the store three columns again are equal at the ports
 and are caught by the comparison, which sees the third macro's accesses.
 The macro count does not catch them, since synthesis drops a store macro
-that nothing reads: one such mutant synthesized at width 8 gave 29,124
-cells and two store macros.
+that nothing reads: one such mutant, synthesized once by hand at width 8, gave 29,124
+cells by synthesis's own count, against 29,132 for the derivative, and two
+store macros.
 The clamp's lines of the histogram are unreachable at width 8, so no run
 covers its saturating arms, and a store whose gate input is tied open is
 seen by neither the bench nor the comparison, which log only enabled

@@ -2,10 +2,14 @@ Altair-MAP release history
 ==========================
 
 Altair-MAP was closed first as the 800 MHz design ``altair_map``.
-Every design signed off since keeps its outline, pins and macros.
+Every design signed off since keeps its pins on the same edges in the same
+order.
 The late change and the overflow interrupt are changes of its routed layout,
 and the 1 GHz grade and the low-power revision are base-layer revisions
 built from the RTL.
+The compact and 8-bit derivatives are the low-power revision in smaller
+slots of their own, and the 8-bit derivative has 8-bit state metrics and 14
+macros.
 Every release from 1.0 on was rebuilt from a clean checkout by
 ``make signoff`` and signed off by the machine's sign-off command, where only
 ``SIGNOFF PASS`` counts as signed off.

@@ -42,6 +42,8 @@ late change    none        \-       r11    a0fe159, on       ``altair_map_eco``
 1.4            v1.4        611d5f3  r20    22be39a           the above, ``altair_map_lp``
 1.5            v1.5        027524e  r21    a2cf9f2           the above,
                                                              ``altair_map_compact``
+1.6            v1.6        see the  r22    1e61b0b           the above,
+                           README                            ``altair_map_8bit``
 =============  ==========  =======  =====  ================  =================================
 
 Runs r12 to r20 rebuilt the designs from clean checkouts and gave the same
@@ -230,3 +232,37 @@ The low-power revision's sign-off configuration now names macro models
 that check each gated clock pin, so sign-off's own mutant runs catch the
 two clock-edge mutants that survived them in release 1.4 (29 of 30).
 The README was cut to its essentials, and this page took the history.
+
+Release 1.6
+-----------
+
+Release 1.6 (tag ``v1.6``, which records run r22) adds the
+8-bit derivative ``altair_map_8bit`` (`Altair-MAP 8-bit derivative`), the
+low-power revision at state-metric width 8 with a two-macro forward-metric
+store, for a cost-reduced drive SoC's 3:2 slot of at most 14,000 um2.
+Its outline is 144.18 x 96.12 um (13,858.6 um2), it has 14 macros, and its
+pins stand on the production part's edges in its order.
+Run r22 signed off all seven designs from a clean checkout of commit
+1e61b0b.
+
+A fourth RTL series makes the store's column count follow the width and
+sets the top's default width to 8; the derivative's make file passes that
+width to synthesis, every proof and the reset check, and a macro count
+fails a netlist synthesized at 10 (DR-33).
+The bench runs at width 8 through a patch of its own, whose preload run
+now counts into bins that width 8 reaches, with a check that every
+directed counter takes a count (DR-34).
+Every bench run's trace equals the low-power revision's RTL at width 8,
+elaborated by a parameter override, cycle by cycle (DR-35).
+The derivative's specification states its two-macro store, and its
+floorplan check counts the macros by kind (DR-36).
+Two placed trials chose both stores in the second column (runs e01 and
+e02); the routed derivative has +183.3 ps of setup at SS, a workload of
+26.10 mW and 1.46% of drop (run e03).
+
+The views, clock reports and final own checks of every design now follow
+a digest of their layout's content, so a reused build rewrites them after a
+layout change (run u01).
+The README's table keeps the closed design, its late change and the two
+derivatives, and the results page gives every part's column.
+CI builds the shared sources first and then runs three lanes side by side.

@@ -7,7 +7,7 @@ parasitics.
 The columns are from runs r10 (commit 3687979), r11 (commit a0fe159 on r10's
 layout), r17 (commit 3ea39e7, on the late change's layout as r17 rebuilt
 it), g08 (commit 50e6d09), l02 (commit 0f049c1), c08 (commit f2c38a7) and
-e03 (commit dedd2fd), and runs r12 to r21 gave the same figures again from
+e03 (commit dedd2fd), and runs r12 to r22 gave the same figures again from
 clean checkouts for the designs that each had.
 Insertion delay, skew and the forwarded clock are from the project's clock
 report, and the gated share, SLVT share and utilization from its cell

@@ -541,3 +541,13 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 / 5,834 / 5,997 / 5,838 / 5,875 um2
      - `r21 release 1.5 <r21_release_1_5.rst>`_
+   * - r22
+     - 1e61b0b
+     - release 1.6 sign-off of seven designs, SIGNOFF PASS seven times, records compared
+     - +90.2 / +40.9 / +12.6 / +102.4 / +157.4 / +125.7 / +183.3 (closed / late change / interrupt / grade / low power / compact / 8-bit)
+     - 0
+     - +13.9 / +14.1 / +13.9 / +17.2 / +15.5 / +17.3 / +16.9
+     - 0
+     - 0
+     - 5,828 / 5,834 / 5,834 / 5,997 / 5,838 / 5,875 / 5,043 um2
+     - `r22 release 1.6 <r22_release_1_6.rst>`_

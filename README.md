@@ -5,18 +5,20 @@ It takes one joint sample of two readers per cycle from the read channel,
 decodes both tracks with a windowed max-log-MAP detector over a 16-state joint
 trellis, and counts each decoded bit's log-likelihood ratio in histograms that
 firmware reads over AXI4-Lite.
-The block is flat, in ASAP7, at 800 MHz, with 15 SRAM macros, and forwards
-its 400 MHz AXI clock to the fabric bridge on `axi_clk_out`.
+The block is flat, in ASAP7, at 800 MHz, with 15 SRAM macros (14 in the 8-bit
+derivative), and forwards its 400 MHz AXI clock to the fabric bridge on
+`axi_clk_out`.
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, release 1.5 (tag `v1.5`, commit 027524e, which records run r21).**
-`make signoff` from a clean checkout of commit a2cf9f2 (run r21) ended with
+**Status: signed off, release 1.6 (tag `v1.6`, which records run r22).**
+`make signoff` from a clean checkout of commit 1e61b0b (run r22) ended with
 `SIGNOFF PASS` for the closed design, the late change, the overflow interrupt
 (a metal-only change), the 1 GHz grade's second revision, the 800 MHz
-part's low-power revision and its compact derivative in a 15,300 um2 slot
-(`altair_map_compact`, 151.47 x 100.98 um), with every record compared, and
-the project's own checks and the hand-off views' checks passed on all six.
+part's low-power revision, its compact derivative in a 15,300 um2 slot and
+its 8-bit derivative in a 14,000 um2 slot (`altair_map_8bit`, 144.18 x
+96.12 um, 14 macros), with every record compared, and the project's own
+checks and the hand-off views' checks passed on all seven.
 Tags may not carry over, so the [release history](doc/releases.rst) gives
 every release's commit as well as its tag, runs and changes.
 
@@ -24,7 +26,7 @@ every release's commit as well as its tag, runs and changes.
 
 Timing is at SS 0.63 V 100 C with 5% OCV, hold also at FF, on extracted parasitics.
 The columns are from runs r10 (commit 3687979), r11 (commit a0fe159 on r10's
-layout), c08 (commit f2c38a7) and e03 (commit dedd2fd), and runs r12 to r21
+layout), c08 (commit f2c38a7) and e03 (commit dedd2fd), and runs r12 to r22
 gave the same figures again from clean checkouts for the designs that each
 had.
 The [results page](doc/results.rst) gives every part's column, the
@@ -70,8 +72,8 @@ trace comparison, mutants and macro count with their failing cases.
 `.ci/run` builds the shared sources first and then runs three lanes of
 steps side by side, four threads each.
 `make signoff` signs off every design with its hand-off views (`views` in its
-build folder) and own checks, in about 81 minutes on 8 threads beside a CI run
-(run r21).
+build folder) and own checks, in about 89 minutes on 8 threads beside a CI run
+(run r22).
 
 | design | make target | make file | patch series | build folder | sign-off configuration |
 |---|---|---|---|---|---|

@@ -42,8 +42,8 @@ late change    none        \-       r11    a0fe159, on       ``altair_map_eco``
 1.4            v1.4        611d5f3  r20    22be39a           the above, ``altair_map_lp``
 1.5            v1.5        027524e  r21    a2cf9f2           the above,
                                                              ``altair_map_compact``
-1.6            v1.6        see the  r22    1e61b0b           the above,
-                           README                            ``altair_map_8bit``
+1.6            v1.6        14140cf  r22    1e61b0b           the above,
+                                                             ``altair_map_8bit``
 =============  ==========  =======  =====  ================  =================================
 
 Runs r12 to r20 rebuilt the designs from clean checkouts and gave the same
@@ -236,7 +236,7 @@ The README was cut to its essentials, and this page took the history.
 Release 1.6
 -----------
 
-Release 1.6 (tag ``v1.6``, which records run r22) adds the
+Release 1.6 (tag ``v1.6``, commit 14140cf, which records run r22) adds the
 8-bit derivative ``altair_map_8bit`` (`Altair-MAP 8-bit derivative`), the
 low-power revision at state-metric width 8 with a two-macro forward-metric
 store, for a cost-reduced drive SoC's 3:2 slot of at most 14,000 um2.

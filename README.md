@@ -11,7 +11,7 @@ derivative), and forwards its 400 MHz AXI clock to the fabric bridge on
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, release 1.6 (tag `v1.6`, which records run r22).**
+**Status: signed off, release 1.6 (tag `v1.6`, commit 14140cf, which records run r22).**
 `make signoff` from a clean checkout of commit 1e61b0b (run r22) ended with
 `SIGNOFF PASS` for the closed design, the late change, the overflow interrupt
 (a metal-only change), the 1 GHz grade's second revision, the 800 MHz

@@ -36,6 +36,8 @@ module altair_map #(
 
   logic [1:0]          reset_stage;
   logic                reset;
+  logic                reset_next;
+  logic                reset_soon;
   logic                release_edge;
   logic                axi_clk;
   logic                axi_tick;
@@ -111,6 +113,12 @@ module altair_map #(
     reset <= ~reset_stage[1];
   end
 
+  // The ready outputs fall before the logic sees reset, so that no transfer
+  // completes at an edge in reset: smp_ready one core edge ahead, and the
+  // axi readies at the axi_clk edge before the first one in reset.
+  assign reset_next = ~reset_stage[1];
+  assign reset_soon = ~&reset_stage;
+
   // The divider's phase is set at edge E, the first that samples rst_n high.
   // This term is 0 while rst_n is low, so it is known from power-up on, and
   // the axi_clk logic still sees reset at E + 2 after the phase is known.
@@ -135,6 +143,7 @@ module altair_map #(
     .clk               (clk),
     .axi_clk           (axi_clk),
     .reset             (reset),
+    .reset_soon        (reset_soon),
     .axi_tick          (axi_tick),
     .scan_en           (scan_en),
     .axi_awvalid       (axi_awvalid),
@@ -224,6 +233,7 @@ module altair_map #(
   amap_window_writer u_window_writer (
     .clk          (clk),
     .reset        (reset),
+    .reset_next   (reset_next),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data[13:0]),
     .smp_ready    (smp_ready),

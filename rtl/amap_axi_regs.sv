@@ -2,6 +2,7 @@ module amap_axi_regs (
   input  logic         clk,
   input  logic         axi_clk,
   input  logic         reset,
+  input  logic         reset_soon,
   input  logic         axi_tick,
   input  logic         scan_en,
   input  logic         axi_awvalid,
@@ -385,8 +386,8 @@ module amap_axi_regs (
       irq <= 1'b0;
     end else begin
       irq <= |(int_status_next & int_enable_next);
-      write_ready <= ~write_ready & axi_awvalid & axi_wvalid & ~write_pending & ~axi_bvalid;
-      read_ready <= ~read_ready & axi_arvalid & ~read_pending & ~axi_rvalid;
+      write_ready <= ~reset_soon & ~write_ready & axi_awvalid & axi_wvalid & ~write_pending & ~axi_bvalid;
+      read_ready <= ~reset_soon & ~read_ready & axi_arvalid & ~read_pending & ~axi_rvalid;
 
       if (write_taken)
         write_pending <= 1'b1;

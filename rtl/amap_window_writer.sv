@@ -1,6 +1,7 @@
 module amap_window_writer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_next,
 
   input  logic        smp_valid,
   input  logic [13:0] smp_data,
@@ -54,7 +55,7 @@ module amap_window_writer (
       fill_full <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      smp_ready <= window_start | (fill_open & ~fill_done);
+      smp_ready <= ~reset_next & (window_start | (fill_open & ~fill_done));
       write_valid <= take;
       fill_full <= fill_done & ~window_start;
       // a later window starts at 16, its first samples are already in its bank

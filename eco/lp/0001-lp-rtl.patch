@@ -2,10 +2,10 @@ Low-power revision: a clock gate on each macro clock pin, opened only in the cyc
 
 --- a/rtl/altair_map.sv
 +++ b/rtl/altair_map.sv
-@@ -226,6 +226,7 @@
-   amap_window_writer u_window_writer (
+@@ -236,6 +236,7 @@
      .clk          (clk),
      .reset        (reset),
+     .reset_next   (reset_next),
 +    .scan_en      (scan_en),
      .smp_valid    (smp_valid),
      .smp_data     (smp_data[13:0]),
@@ -153,15 +153,15 @@ Low-power revision: a clock gate on each macro clock pin, opened only in the cyc
      .addr_in (addr),
 --- a/rtl/amap_window_writer.sv
 +++ b/rtl/amap_window_writer.sv
-@@ -1,6 +1,7 @@
- module amap_window_writer (
+@@ -2,6 +2,7 @@
    input  logic        clk,
    input  logic        reset,
+   input  logic        reset_next,
 +  input  logic        scan_en,
  
    input  logic        smp_valid,
    input  logic [13:0] smp_data,
-@@ -113,6 +114,7 @@
+@@ -114,6 +115,7 @@
  
      amap_sram_bank u_bank (
        .clk        (clk),

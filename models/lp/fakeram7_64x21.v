@@ -19,10 +19,10 @@ module fakeram7_64x21 (
     end
   end
 
-  // gated clock pin, for the low-power revision's functional runs only: with
-  // scan_en high, or on a part that clocks the macro every cycle, the check
-  // fails on a correct design
-  reg armed = 1'b0;
+  // Gated clock pin, judged as in the register file's model: only while the
+  // design (dut) has scan_en at 0.
+  wire functional = dut.scan_en === 1'b0;
+  reg  armed = 1'b0;
 
   // a start value of the core clock or the gate's latch could raise the pin at time 0, so judge it only after a fall
   always @(negedge clk)
@@ -30,7 +30,7 @@ module fakeram7_64x21 (
 
   // an unknown clock or enable is not judged
   always @(posedge clk)
-    if (armed && clk === 1'b1 && ce_in === 1'b0)
+    if (functional && armed && clk === 1'b1 && ce_in === 1'b0)
       $fatal(1, "%m: clk rose at %0.3f ns with ce_in low, a gated clock without an access", $realtime);
 
 endmodule

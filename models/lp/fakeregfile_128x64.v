@@ -24,9 +24,11 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
-  // gated clock pins, for the low-power revision's functional runs only: with
-  // scan_en high, or on a part that clocks the macro every cycle, the enable
-  // check fails on a correct design
+  // Gated clock pins, for the low-power revision's benches. They are judged
+  // only while the design's scan_en is 0, because in shift every gate passes
+  // every edge. The design stands as dut in every bench that takes this
+  // model. A part that clocks the macro every cycle fails the checks.
+  wire functional = dut.scan_en === 1'b0;
   real period_ns;
   real read_rise_ns;
   real write_rise_ns;
@@ -59,9 +61,13 @@ module fakeregfile_128x64 (
   always @(negedge wclk)
     write_armed <= 1'b1;
 
-  // an unknown clock or enable is not judged
+  // an unknown clock or enable is not judged, and a shift edge starts the
+  // period comparison afresh
   always @(posedge rclk)
-    if (read_armed && rclk === 1'b1) begin
+    if (!functional) begin
+      read_seen = 1'b0;
+      write_seen = 1'b0;
+    end else if (read_armed && rclk === 1'b1) begin
       if (ren_in === 1'b0)
         $fatal(1, "%m: rclk rose at %0.3f ns with ren_in low, a gated read clock without a read", $realtime);
       if (write_seen && !whole_periods($realtime - write_rise_ns))
@@ -72,7 +78,10 @@ module fakeregfile_128x64 (
     end
 
   always @(posedge wclk)
-    if (write_armed && wclk === 1'b1) begin
+    if (!functional) begin
+      read_seen = 1'b0;
+      write_seen = 1'b0;
+    end else if (write_armed && wclk === 1'b1) begin
       if (wen_in === 1'b0)
         $fatal(1, "%m: wclk rose at %0.3f ns with wen_in low, a gated write clock without a write", $realtime);
       if (read_seen && !whole_periods($realtime - read_rise_ns))

@@ -46,6 +46,10 @@ on a rising edge of the fabric clock.
 A bridge that cannot ensure the rule must cross from ``axi_clk_out`` to its
 own clock as between clocks of one frequency and unknown phase.
 
+A request whose response has not been taken by the first ``axi_clk_out``
+edge that sees the block's reset gets none, so a bridge that is not reset
+with the block must abandon it.
+
 Port timing
 -----------
 

@@ -73,9 +73,12 @@ In shift and capture modes (``test_mode`` at 1) it carries every pulse of
 
 Every AXI input is sampled, and every AXI output and ``irq`` changes, only at
 a rising edge of ``axi_clk_out``.
-In reset the AXI outputs and ``irq`` go low at the first rising edge of
-``axi_clk_out`` that sees the internal reset, which can be one core cycle
-after ``smp_ready`` goes low.
+On entry into reset the ready outputs fall before the internal reset is seen.
+With ``A`` the first core edge that samples ``rst_n`` low, ``smp_ready``
+falls at ``A + 2``, and ``axi_awready``, ``axi_wready`` and ``axi_arready``
+fall at the rising edge of ``axi_clk_out`` at ``A + 1`` or ``A + 2``.
+The other AXI outputs and ``irq`` go low at the next rising edge, the first
+that sees the internal reset (`Altair-MAP specification`, Reset).
 
 Sample link
 -----------
@@ -98,6 +101,10 @@ It takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both 1, raising
 ``axi_awready`` and ``axi_wready`` together for one cycle, and takes no new
 write until the response has been accepted.
 It takes a read when ``axi_arvalid`` is 1 and no read response is waiting.
+A register write or command acts in the core cycle that ends on the
+``axi_clk`` edge at which its response becomes valid, and a register read
+returns the values of the core cycle that ends on the edge at which its
+response becomes valid.
 ``axi_bresp`` and ``axi_rresp`` are OKAY (0) or SLVERR (2).
 A read that returns SLVERR returns data 0.
 ``axi_rdata`` and ``axi_rresp`` are 0 while ``axi_rvalid`` is 0, and
@@ -168,7 +175,7 @@ STOP       stops the run, keeps the window being written if it is           neve
 CLEAR      zeroes the 1,024 counters of the set that firmware may access,   while CLEAR_BUSY or
            in 128 cycles                                                    SWAP_PENDING
 SWAP       requests a swap, taken at the next period start with no clear    never; no effect
-           running, or at once when no run is active; raises SWAP_DONE      while SWAP_PENDING
+           running, or once no run is active; raises SWAP_DONE              while SWAP_PENDING
 =========  ===============================================================  ===================
 
 Histogram access
@@ -200,6 +207,9 @@ SWAP while a clear runs                         pending until the clear ends, th
                                                 start, or at once with no run active
 CLEAR while a swap is pending                   SLVERR, and firmware retries after SWAP_DONE
 CLEAR while a clear runs                        SLVERR
+CLEAR acting in cycles 0 to 2 (0 to 1 in        OKAY, and the swap is taken at the first period start after the
+period 0) of a period at whose start an         clear ends
+automatic swap request is raised
 CLEAR and a histogram access in one             the clear acts first, and the access returns SLVERR
 ``axi_clk`` cycle
 SWAP acting in the first cycle of a period      taken at that period's start or the next one (order free)

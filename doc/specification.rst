@@ -225,15 +225,32 @@ access can meet a decoding write in one set.
 
 With no run active and the drain complete, a swap request takes effect at
 once, changes both pointers and raises swap done.
-A swap that is pending at a stop is taken at a period start of the drain, and
-so completes before drain done.
+Unless a clear runs at both drain period starts, a swap that is pending at a
+stop is taken at a period start of the drain, and so completes before drain
+done.
+A swap requested after the second drain period has started, or held back
+past that start by a clear, is taken when the run ends, once no clear runs.
 
 If the swap interval ``N`` is not zero, a swap is requested at each period
-start at which ``N`` decoded windows have been tagged with the fill set since
-it became the fill set.
-Each set then receives exactly ``N`` windows.
+start at which at least ``N`` decoded windows have been tagged with the fill
+set since it became the fill set.
+The request is raised in cycle 1 of that period and shows in
+``STATUS.SWAP_PENDING`` from cycle 2.
+A clear command is judged in the cycle before it acts, so one that acts in
+cycles 0 to 2 of that period is accepted, and the swap then waits for the
+clear to end.
+From cycle 3 on a clear command is refused until swap done.
+Each set then receives ``N`` windows, or more where a clear delays the swap.
 The count toward the next automatic swap carries over from one run to the
 next, and the second drain period raises no request.
+The count stops at 65,535.
+
+Where the count carried over already reaches ``N`` when a run starts, the
+request is raised in cycle 0 of period 0, and a clear command is refused from
+cycle 2 on.
+At an interval of 1 the swap taken at the same period start is pending until
+its swap done, so the request is raised in the cycle after that, and only a
+clear command that acts in the cycle after the request is accepted.
 
 Histogram update
 ~~~~~~~~~~~~~~~~
@@ -317,9 +334,21 @@ The minimum reset length is 8 core cycles (``rst_n`` low at 8 consecutive
 core edges).
 That covers the three pipeline stages and at least four ``axi_clk`` edges
 under reset, whatever the divider's phase, and the reset of every register.
-While the logic of each clock sees reset,
-``smp_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low,
-and ``axi_bvalid``, ``axi_rvalid`` and ``irq`` are low.
+
+Each ready output falls at the last edge of its own clock before the logic
+sees reset, so that no transfer completes at an edge at which the logic sees
+reset.
+``smp_ready`` falls at ``A + 2`` and is 0 at every core edge from ``A + 3``
+through ``E + 3``.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at ``A + 1`` or
+``A + 2``, whichever is an ``axi_clk`` edge, and stay 0 through ``E + 2``.
+A transfer still completes at that edge if its ready was already 1, because
+the logic is not in reset there.
+The AXI readies can rise at ``E + 4`` at the earliest, so a request held
+across the reset is taken at ``E + 4`` or later and answered.
+``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``
+and ``irq`` go low at the first ``axi_clk`` edge that sees reset, ``A + 3``
+or ``A + 4``.
 
 Every register that holds control state or drives an output has a
 synchronous reset.

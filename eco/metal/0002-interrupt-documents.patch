@@ -2,7 +2,7 @@ Specification and interface: the overflow interrupt, INT_ENABLE and INT_STATUS b
 
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -256,6 +256,10 @@
+@@ -273,6 +273,10 @@
  one.
  Each event sets a sticky overflow flag of its set in the register slave,
  and firmware reads the flags in ``STATUS``.
@@ -13,7 +13,7 @@ Specification and interface: the overflow interrupt, INT_ENABLE and INT_STATUS b
  
  Clocks, reset and modes
  -----------------------
-@@ -513,7 +517,7 @@
+@@ -542,7 +546,7 @@
  and LLR
  =======================  ===========  =====  ======================================  =============
  
@@ -24,7 +24,7 @@ Specification and interface: the overflow interrupt, INT_ENABLE and INT_STATUS b
  -------------
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -122,8 +122,8 @@
+@@ -129,8 +129,8 @@
  0x004      ``STATUS``         R/W1C   bit 0 RUNNING, bit 1 DRAINING, bit 2 ACTIVE_SET, bit 3
                                        SWAP_PENDING, bit 4 CLEAR_BUSY, bit 8 OVERFLOW0, bit 9
                                        OVERFLOW1 (write 1 to clear), bits 31:16 WINDOW_COUNT
@@ -35,7 +35,7 @@ Specification and interface: the overflow interrupt, INT_ENABLE and INT_STATUS b
  0x010      ``OFFSET0``        RW*     bits 5:0, reader 0 offset, two's complement
  0x014      ``OFFSET1``        RW*     bits 5:0, reader 1 offset, two's complement
  0x018      ``SCALE``          RW*     bits 3:0, distance shift
-@@ -198,7 +198,21 @@
+@@ -205,7 +205,21 @@
  does a read.
  A STATUS read in the core cycle in which a flag is set returns it as 0, and
  a read in any later cycle returns 1.
@@ -58,11 +58,11 @@ Specification and interface: the overflow interrupt, INT_ENABLE and INT_STATUS b
  
  Collisions
  ----------
-@@ -233,19 +247,25 @@
+@@ -243,19 +257,25 @@
  event and firmware clear in one cycle           the event wins, and the bit stays 1
  overflow and a write of 1 to its flag in one    the overflow wins, and the flag stays 1
  cycle
-+overflow and a write of 1 to                    the overflow wins, and bit 2 stays 1
++overflow that sets bit 2 and a write of 1 to    the overflow wins, and bit 2 stays 1
 +``INT_STATUS.OVERFLOW`` in one cycle
 +overflow while its flag is already 1            the flag stays 1, and ``INT_STATUS.OVERFLOW`` is unchanged
 +overflow and a clear of its flag (a write of 1  the flag stays 1, and ``INT_STATUS.OVERFLOW`` is set

@@ -103,10 +103,17 @@ endef
 $(ECO_PNR)/start.v $(ECO_PNR)/start.def &: flow/eco/1_start.tcl $(ECO_START)/final.odb | libs
 	$(call eco_stage,1_start)
 
+# The register slave's address registers are held at the words that the
+# change reads and writes (STATUS) and at some beside them in a quarter of the
+# patterns, so that a net equal to a decode of another word only on random
+# addresses is never taken for that decode.
+ECO_VALUES = --values 'flop:u_axi_regs.read_addr*=0x4,0x0,0x8,0x1004,0x2004,0x3004,0x44' \
+	--values 'flop:u_axi_regs.write_addr*=0x4,0x0,0x8,0x1004,0x3004'
+
 $(ECO_DIR)/patch.tcl: $(ECO_PNR)/start.v $(ECO_DIR)/synth/netlist.v flow/eco/cone_patch.py | libs
 	python3 flow/eco/cone_patch.py --old $(ECO_PNR)/start.v --new $(ECO_DIR)/synth/netlist.v \
 		$(addprefix --lib ,$(SLOW_LIBS)) --constant scan_en=0 --ignore-output "scan_out*" \
-		--scan-map "DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3" \
+		--scan-map "DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3" $(ECO_VALUES) \
 		--tcl $@.new --report $(ECO_DIR)/patch.json > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; false; }
 	@cat $(ECO_DIR)/patch.log
 	mv $@.new $@

@@ -235,6 +235,10 @@ difference through a buffer for every eight.
 Every other changed cone is copied from the synthesis netlist back to the
 first nets that equal a net of the start netlist.
 Nets seen at one value fewer than 24 times are never taken as equal.
+An old net stands for a new one only if every register, port and macro pin
+that it reads is also read by the new net.
+A quarter of the patterns also hold the read and write addresses at
+``STATUS`` and at words beside it.
 Register names match between the two netlists, gate and net names do not.
 
 ``flow/eco/2_patch.tcl`` removes the fill, starts an incremental global
@@ -253,6 +257,9 @@ The old cells are locked around detailed placement, so only new cells move.
 Cells on the paths that remain within 10 ps of failing at the global-route
 estimate take the SLVT flavour of their own footprint, which changes no
 place and no wire.
+Cells on the paths into the overflow flags do so within 150 ps, because the
+interrupt's metal-only change extends those paths by one gate to ``irq``,
+which is captured on ``axi_clk`` with 35 ps more setup uncertainty.
 The wires of every touched net are destroyed before the incremental route
 ends.
 ``flow/eco/3_route.tcl`` routes in detail, places the fill again, extracts

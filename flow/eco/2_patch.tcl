@@ -479,36 +479,56 @@ tee -file $reports_dir/eco_patch.congestion.rpt [list global_route -end_incremen
 
 # Cells on the paths that the patch leaves short take the fastest threshold
 # voltage of their footprint, so that no cell moves and no wire changes.
-set eco_setup_margin 10.0
-set swapped {}
-for {set round 0} {$round < 40} {incr round} {
-  estimate_parasitics -global_routing
-  if {[worst_slack -max] >= $eco_setup_margin} {
-    break
-  }
-  set before [llength $swapped]
-  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 -slack_max $eco_setup_margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
+proc swap_short_paths {margin endpoints swapped_name} {
+  upvar $swapped_name swapped
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -global_routing
+    if {$endpoints eq ""} {
+      if {[worst_slack -max] >= $margin} {
+        return
       }
-      set name [string range [get_full_name $pin] 0 [expr {[string last / [get_full_name $pin]] - 1}]]
-      set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
-      if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
-        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
-        lappend swapped [$inst getName]
+      set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 -slack_max $margin]
+    } else {
+      set paths [find_timing_paths -path_delay max -sort_by_slack -to $endpoints -group_path_count 20 -slack_max $margin]
+    }
+    set before [llength $swapped]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set name [string range [get_full_name $pin] 0 [expr {[string last / [get_full_name $pin]] - 1}]]
+        set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+        if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
+          $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+          lappend swapped [$inst getName]
+        }
       }
     }
-  }
-  if {[llength $swapped] == $before} {
-    break
+    if {[llength $swapped] == $before} {
+      return
+    }
   }
 }
+
+set swapped {}
+set eco_setup_margin 10.0
+swap_short_paths $eco_setup_margin {} swapped
+
+# The flags' next states also reach the interrupt's irq register, one gate
+# further and captured on axi_clk with 35 ps more setup uncertainty, in the
+# part that takes this layout as its start. Their paths therefore keep a
+# margin that covers both.
+set eco_flag_margin 150.0
+swap_short_paths $eco_flag_margin [get_cells {u_axi_regs.overflow*}] swapped
+
 foreach name $swapped {
   puts $report "threshold voltage SL: $name"
 }

@@ -432,7 +432,7 @@ def main():
         if origin != 'gate' and origin != 'undriven':
             by_origin.setdefault(origin, net)
         if (origin == 'gate' or origin.startswith(('port', 'flop', 'macro'))) and not rare(value, mask):
-            by_value.setdefault(value, net)
+            by_value.setdefault(value, []).append(net)
 
     # what the new registers reach
     tainted = set()
@@ -474,6 +474,46 @@ def main():
     new_nets = set()
     inverters = {}
 
+    # An old net stands for a new one only where it reads no register, port
+    # or macro pin that the new net does not read. Equal values on the
+    # patterns alone let a net take a term that is rarely true, such as a
+    # register write decode, into a cone that has none.
+    old_support = {}
+    new_support = {}
+
+    def support(sim, net, memo):
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in memo:
+                pending.pop()
+                continue
+            origin = sim.origin.get(current, 'gate')
+            if origin != 'gate':
+                memo[current] = frozenset() if origin.startswith(('const', 'undriven')) else \
+                    frozenset([origin.rsplit(':', 1)[0] if origin.startswith('flop:') else origin])
+                pending.pop()
+                continue
+            master, pins = sim.netlist.instances[sim.drivers[current]]
+            inputs = [item for pin in cells[master]['inputs'] for item in pins.get(pin, []) if not item.startswith("1'b")]
+            missing = [item for item in inputs if item not in memo]
+            if missing:
+                pending.extend(missing)
+                continue
+            memo[current] = frozenset().union(*(memo[item] for item in inputs))
+            pending.pop()
+        return memo[net]
+
+    def match(net, value, depth):
+        if rare(value, mask):
+            return None
+        for candidate in by_value.get(value, []):
+            if old_sim.level.get(candidate, 0) > depth:
+                continue
+            if support(old_sim, candidate, old_support) <= support(new_sim, net, new_support):
+                return candidate
+        return None
+
     def resolve(net):
         if net in resolved:
             return resolved[net]
@@ -496,12 +536,12 @@ def main():
         if net in tainted:
             # what a new register reaches has no equal in the old netlist
             depth = -1
-        if value in by_value and not rare(value, mask) and old_sim.level.get(by_value[value], 0) <= depth:
-            resolved[net] = by_value[value]
+        equal = match(net, value, depth)
+        if equal is not None:
+            resolved[net] = equal
             return resolved[net]
-        if ((mask ^ value) in by_value and not rare(value, mask)
-                and old_sim.level.get(by_value[mask ^ value], 0) <= depth):
-            target = by_value[mask ^ value]
+        target = match(net, mask ^ value, depth)
+        if target is not None:
             if target not in inverters:
                 cell_name = f'{args.prefix}{len(new_cells)}'
                 out = f'{args.prefix}n{len(new_cells)}'

@@ -207,7 +207,9 @@ metal-cases: $(METAL_CASES)/cones_swapped.log $(METAL_CASES)/new_cell/frozen.log
 
 $(METAL_CASES)/cones_swapped.log: $(METAL_CONES) $(METAL_DIR)/synth/netlist.v flow/eco/cone_patch.py | $(SLOW_LIBS)
 	@mkdir -p $(@D)
-	sed -e 's|^from enable_write   \(.*\)|from enable_write   _41022_/B2|' -e 's|^from enable_hold    \(.*\)|from enable_hold    _41022_/A2|' \
+	write=$$(awk '$$1 == "from" && $$2 == "enable_write" {print $$3}' $<); \
+	hold=$$(awk '$$1 == "from" && $$2 == "enable_hold" {print $$3}' $<); \
+	sed -e "s|^from enable_write .*|from enable_write   $$hold|" -e "s|^from enable_hold .*|from enable_hold    $$write|" \
 		$< > $(@D)/cones_swapped.txt
 	! cmp -s $< $(@D)/cones_swapped.txt
 	if $(call metal_patch,$(@D)/cones_swapped.txt,$(@D)/cones_swapped.json) > $@.new 2>&1; then \

@@ -12,13 +12,12 @@
 from reset_n        reset$_DFF_P_/QN
 from flag0_next     u_axi_regs.overflow\[0\]$_DFF_P_/D
 from flag1_next     u_axi_regs.overflow\[1\]$_DFF_P_/D
-from flag0_free     spare_read_mux_1_5/A
-from flag1_free     spare_read_mux_0_7/A
-from enable_write   _41022_/A2
-from enable_hold    _41022_/B2
-from data2_n        u_axi_regs.write_data\[2\]$_DFF_P_/QN
-from data2          _40470_/Y
-from status_write   _64991_/B2
+from flag0_free     spare_track0_north_0_8/A
+from flag1_free     spare_track0_north_4_4/A
+from enable_write   _40885_/A2
+from enable_hold    _40885_/B2
+from data2          _40319_/Y
+from status_write   _64937_/A2
 from irq_old        u_axi_regs.irq$_DFF_P_/D
 
 # new registers
@@ -26,8 +25,9 @@ register enable_n   u_axi_regs.int_enable\[2\]$_DFF_P_
 register status_n   u_axi_regs.int_status\[2\]$_DFF_P_
 
 # INT_ENABLE bit 2
-gate OAI22x1 enable_select   A1=enable_write A2=data2_n B1=enable_hold B2=enable_n
-gate AND2x2  enable_next     A=reset_n B=enable_select
+gate INVx1   enable_q        A=enable_n
+gate OR2x2   enable_kept     A=enable_hold B=enable_q
+gate OA211x2 enable_next     A1=enable_write A2=data2 B=enable_kept C=reset_n
 next u_axi_regs.int_enable\[2\]$_DFF_P_ enable_next
 
 # INT_STATUS bit 2: kept unless cleared, set by a rise of either flag
@@ -48,10 +48,10 @@ next u_axi_regs.irq$_DFF_P_ irq_next
 
 # read data bit 2: INT_ENABLE and INT_STATUS bit 2 join the read multiplexer
 # with the word selects of bits 1:0, behind the same register read gating
-from enable_unselected_a  _40268_/B2
-from enable_unselected_b  _40268_/B3
-from status_unselected    _40268_/C2
-from register_read_n      _40313_/B
+from enable_unselected_a  _39989_/B2
+from enable_unselected_b  _39989_/B3
+from status_unselected    _39989_/C2
+from register_read_n      _40181_/B
 from read2_old            u_axi_regs.axi_rdata\[2\]$_DFF_P_/D
 gate OA332x1 read2_none   A1=enable_n A2=enable_unselected_a A3=enable_unselected_b B1=status_n B2=status_unselected B3=status_unselected C1=status_n C2=status_unselected
 gate NOR2x1  read2_new    A=read2_none B=register_read_n

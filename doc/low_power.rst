@@ -210,11 +210,13 @@ A violation stops the run with ``$fatal`` and the model's message.
 A pin is judged only after it has first fallen, because the start values of
 the core clock and of a gate's latch could raise it at time 0, and an edge
 with an unknown clock or enable is not judged.
-The models would fail a correct design while ``scan_en`` is high, because
-every gate then passes every edge, and on the production part, which clocks
-every macro port in every cycle.
-No bench run raises ``scan_en``, and sign-off holds it at 0.
-They are therefore named only by the revision's sign-off configuration,
+The pins are judged only while the design's ``scan_en`` is 0, because every
+gate passes every edge in shift, and a shift edge starts the read-to-write
+comparison afresh.
+The models read ``scan_en`` as ``dut.scan_en``, the design's instance in
+every bench that takes them.
+They would fail the production part, which clocks every macro port in every
+cycle, and are therefore named only by the revision's sign-off configuration,
 ``make lp-bench`` and ``make lp-model-case``, and the scan shift check,
 ``make lp-mutants`` and ``make lp-compare`` keep the production models.
 

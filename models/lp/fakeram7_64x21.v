@@ -20,8 +20,8 @@ module fakeram7_64x21 (
   end
 
   // Gated clock pin, judged as in the register file's model: only while the
-  // design (dut) has scan_en at 0.
-  wire functional = dut.scan_en === 1'b0;
+  // top's scan_en is 0.
+  wire functional = altair_map.scan_en === 1'b0;
   reg  armed = 1'b0;
 
   // a start value of the core clock or the gate's latch could raise the pin at time 0, so judge it only after a fall

@@ -26,9 +26,10 @@ module fakeregfile_128x64 (
 
   // Gated clock pins, for the low-power revision's benches. They are judged
   // only while the design's scan_en is 0, because in shift every gate passes
-  // every edge. The design stands as dut in every bench that takes this
-  // model. A part that clocks the macro every cycle fails the checks.
-  wire functional = dut.scan_en === 1'b0;
+  // every edge. scan_en is read upward through the top module's name, which
+  // resolves with or without a bench. A part that clocks the macro every
+  // cycle fails the checks.
+  wire functional = altair_map.scan_en === 1'b0;
   real period_ns;
   real read_rise_ns;
   real write_rise_ns;

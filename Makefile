@@ -235,6 +235,7 @@ include lp.mk
 include compact.mk
 include power_breakdown.mk
 include 8bit.mk
+include tests/reset.mk
 
 # CI builds the shared sources and the low-power revision's netlist first,
 # then runs three lanes of steps side by side; every step of CI_STEPS stands
@@ -242,7 +243,7 @@ include 8bit.mk
 CI_PREPARE = tool-versions flow-include libs eco-source metal-source lp-source 8bit-source lp-synth
 CI_LANE_1 = bench synth place floorplan-check equiv early checks $(GRADE_CI_STEPS) lp-place lp-test-inputs lp-early \
 	lp-equiv-place
-CI_LANE_2 = $(METAL_CI_STEPS) $(LP_FUNCTION_STEPS) $(COMPACT_CI_STEPS)
+CI_LANE_2 = $(METAL_CI_STEPS) $(LP_FUNCTION_STEPS) $(COMPACT_CI_STEPS) $(RESET_CI_STEPS)
 CI_LANE_3 = $(BIT8_CI_STEPS)
 
 FORCE:

@@ -19,10 +19,12 @@ run                        what it checks
 =========================  ===================================================================
 ``workload``               link always valid, noisy samples, 160 windows, automatic swaps;
                            prints ``FIGURE pairs_per_64_cycles`` and gives the power activity
-``reset``                  minimum reset from random states, accesses in the first cycle
-                           after reset, resets in mid-traffic, a release off the fabric's
-                           edge and one back on it (each a three-period ``axi_clk_out``
-                           cycle), and a minimum reset in every core cycle of eleven kinds of transfer
+``reset``                  minimum reset from random states, scan shift and capture, accesses
+                           in the first cycle after reset, resets in mid-traffic, a release
+                           off the fabric's edge and one back on it (each a three-period
+                           ``axi_clk_out`` cycle), a write and a read held valid across a
+                           reset in every core cycle around their handshake, and a minimum
+                           reset in every core cycle of eleven kinds of transfer
                            between the clocks (register write and read, histogram read and
                            preload, each command, both events), each followed by reset
                            values, no stray response and a short run against the model
@@ -60,6 +62,99 @@ In runs r10 and r11 every run passed on the RTL, and the sign-off command's
 netlist simulations passed all 24 of their items, for the closed design and
 the late change.
 Coverage reached 99.6% of lines and 99.5% of branches in both.
+
+Resets and scan
+---------------
+
+The bench counts core edges from its own drive of ``rst_n``.
+``A`` is the first edge that samples it low and ``E`` the first that samples
+it high again, as in the specification's reset timing (`Altair-MAP
+specification`, Reset).
+Every reset of every run is judged by these rules, except that after a scan
+test the outputs are judged again only once its reset has acted.
+
+=======================================  =====================================================
+output or transfer                       rule
+=======================================  =====================================================
+``smp_ready``                            0 after every core edge from ``A + 2`` to ``E + 3``
+``axi_awready``, ``axi_wready``,         0 after every ``axi_clk`` edge from ``A + 1`` to
+``axi_arready``                          ``E + 2``
+``axi_bvalid``, ``axi_rvalid``, ``irq``  0 from the first ``axi_clk`` edge in reset
+sample, write or read                    never taken (valid and ready both 1) at an edge from
+                                         ``A + 3`` to ``E + 2``
+=======================================  =====================================================
+
+A transfer may still complete at ``A + 1`` or ``A + 2``.
+A response that has not been taken by the first ``axi_clk`` edge in reset
+never comes, so the bench's master abandons its request there, as the fabric
+bridge does.
+
+The reset run holds requests across a reset.
+RUN starts decoding with the link valid in every cycle, and a write to
+``INT_ENABLE`` (strobes 0xF, a value unlike the register's) and a read of
+``INT_ENABLE`` are then presented together at an ``axi_clk`` edge ``I`` and
+held until taken.
+``rst_n`` falls at each core edge from ``I - 5`` to ``I + 10``, which is two
+edges past the idle slave's response at ``I + 8``, so ``A`` lies on an
+``axi_clk`` edge in eight resets and between two in the other eight.
+Each reset must find the link taking a sample at ``A + 2``.
+A request taken by ``A + 2`` must be answered with OKAY or be abandoned, and
+a request still held must be taken at ``E + 4`` or later and answered with
+OKAY.
+The read must return the written value when it is taken in the same
+``axi_clk`` cycle as the write or later with no reset between them, because
+the write acts first.
+It must return the register's earlier value when it is taken ahead of the
+write before the reset, and 0 when it is taken after the reset and the write
+was not.
+Both requests were taken at the same edge in every reset of seed 2, so every
+read that was answered returned the write's value.
+``STATUS`` must read 0 after each reset, and a minimum reset with every
+register's reset value ends the sweep.
+
+==========================================  ======
+requests held across a reset, seed 2        count
+==========================================  ======
+resets                                      16
+requests answered before the reset          12
+requests abandoned at the reset             6
+requests taken at ``E + 4`` or later        14
+==========================================  ======
+
+After its first reset the reset run drives eight shift edges, with
+``test_mode`` and ``scan_en`` at 1 and ``clk`` at the scan clock's 10 ns in
+whole core periods (8 at 1.25 ns, 10 at 1.0 ns).
+One capture edge with ``scan_en`` at 0 follows, then functional mode and a
+reset of 8 edges.
+The clock period and both test inputs change together in the low phase of
+``clk``, and a new period takes effect at the next rising edge, so every
+edge stays on the core period's grid, on which the low-power macro models
+compare their clock edges.
+No output is judged from the first shift edge until that reset has acted,
+and the bench takes the phase of ``axi_clk_out`` afresh, because it carries
+every pulse of ``clk`` in shift and capture.
+Reset values, a clear of both sets and the rest of the run's checks follow.
+The RTL has no scan chains, so on it a shift edge clocks the functional
+logic through clock gates that ``scan_en`` holds open, and every gated macro
+clock pin of the low-power revision pulses at every shift edge.
+On a netlist the chains shift, with ``scan_in`` at 0 in the sign-off
+command's runs, and leave an arbitrary state that the reset clears.
+
+Two failing cases run the reset run (``+test=reset +seed=2``) in the
+simulator.
+Each stops within 2 s, and ``make bench`` and ``make lp-bench`` hold the
+passing runs beside them.
+
+=========================  ================================================  ==============================================
+make target                faulty input                                      expected failure
+=========================  ================================================  ==============================================
+``reset-ready-case``       copies of the RTL in which ``smp_ready``, or the  a sample, and a write or read of ``INT_ENABLE``,
+                           AXI readies, fall only when the logic sees        taken at an edge at which the logic sees reset
+                           reset
+``lp-model-scan-case``     the low-power revision with copies of its macro   a sample bank's model stops at the first shift
+                           models that judge the gated clock pins also       edge with "a gated clock without an access"
+                           while ``scan_en`` is 1
+=========================  ================================================  ==============================================
 
 Mutants
 -------
@@ -99,6 +194,15 @@ Known gaps
 - The spacing check of ``axi_clk_out`` is not seen to fail on a run without
   any checked period on its own, since the edge model fails first on every
   bad input tried.
+- Shift on the RTL clocks the functional logic, since the RTL has no chains,
+  so the chains' shift path is left to the own scan shift check and to the
+  sign-off command's netlist runs.
+  Shift and capture outputs are never judged.
+- The requests held across a reset are one write and one read of
+  ``INT_ENABLE``, presented together, so no reset finds a read taken ahead of
+  the write.
+  Histogram accesses and commands are cut only by the sweep of eleven kinds,
+  whose master drops its valids when the logic sees reset.
 
 Own checks
 ----------

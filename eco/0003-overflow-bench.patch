@@ -34,7 +34,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
  
    localparam int INT_SWAP_DONE = 1;
    localparam int INT_DRAIN_DONE = 2;
-@@ -396,6 +398,12 @@
+@@ -398,6 +400,12 @@
      // register and histogram knowledge
      int reg_shadow [64];
      int unsigned hist_shadow [2][1024];
@@ -47,7 +47,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
      bit touched [2][1024];
      int fill_set;
      bit fill_set_known;
-@@ -924,6 +932,15 @@
+@@ -983,6 +991,15 @@
            x = !link_x1;
            y = link_random.below(2);
          end
@@ -63,7 +63,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
          BITS_STICKY: begin
            x = link_random.chance(900) ? link_x1 : !link_x1;
            y = link_random.chance(900) ? link_y1 : !link_y1;
-@@ -1311,8 +1328,14 @@
+@@ -1391,8 +1408,14 @@
          fail($sformatf("STATUS read returned %s", resp_name(ops[id].resp)));
          return;
        end
@@ -79,7 +79,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        if ((value & ST_DRAINING) && !(value & ST_RUNNING))
          fail($sformatf("STATUS shows DRAINING without RUNNING: %08h", value));
        if (run_status_known && run_status_edge < ops[id].issue_edge - 4
-@@ -1397,6 +1420,8 @@
+@@ -1477,6 +1500,8 @@
          mask = strobe_mask(strobe);
          hist_shadow[set][index] = (hist_shadow[set][index] & ~mask) | (value & mask);
          touched[set][index] = 1;
@@ -88,7 +88,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        end
      endtask
  
-@@ -1406,6 +1431,8 @@
+@@ -1486,6 +1511,8 @@
        int unsigned values [1024];
        int unsigned expected [1024];
        int unsigned total;
@@ -97,7 +97,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        int last;
        int found;
        int resp;
-@@ -1436,24 +1463,29 @@
+@@ -1516,24 +1543,29 @@
          end
        end
  
@@ -140,7 +140,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        mismatches = 0;
        for (int i = 0; i < 1024; i++)
          if (chosen[i] && values[i] != expected[i]) begin
-@@ -1498,14 +1530,20 @@
+@@ -1578,14 +1610,20 @@
          chosen[i] = full || touched[set][i];
          expected[i] = hist_shadow[set][i];
        end
@@ -162,7 +162,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        for (int i = 0; i < extra; i++)
          chosen[stimulus.below(1024)] = 1;
        mismatches = 0;
-@@ -1552,6 +1590,8 @@
+@@ -1632,6 +1670,8 @@
      // what a reset leaves: set 0 fills, and the counters are unknown until cleared
      function void forget_state();
        swap_outstanding = 0;
@@ -171,7 +171,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        clear_outstanding = 0;
        fill_set = 0;
        fill_set_known = 1;
-@@ -1575,6 +1615,8 @@
+@@ -1655,6 +1695,8 @@
        end
        clear_outstanding = 1;
        clear_act_edge = ops[id].accept_edge + (command_latency >= 0 ? command_latency : 0);
@@ -180,7 +180,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
        start = cycle;
        value = ST_CLEAR_BUSY;
        while (value & ST_CLEAR_BUSY) begin
-@@ -2688,6 +2730,276 @@
+@@ -2768,6 +2810,276 @@
        settle_sets(0, 32);
      endtask
  
@@ -457,7 +457,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
      // swaps at and after a stop
      task automatic test_drain_swap();
        int value;
-@@ -3753,8 +4065,15 @@
+@@ -3998,8 +4310,15 @@
          "extremes": test_extremes();
          "config_lock": test_config_lock();
          "registers": test_registers();

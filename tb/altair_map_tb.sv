@@ -65,24 +65,29 @@ module altair_map_tb;
   string test_name;
   int seed;
   real period_ns;
+  real cycle_ns;
   bit clock_running;
   bit fabric_offset;
   amap_bench bench;
 
   // the fabric's 400 MHz clock rises with every second core edge, from edge 1 or 2 by the seed
   // a random start value of clk would give a falling edge at time 0, which is not a cycle
+  // Each cycle takes the period that the bench drives at its rising edge, so that a change made in the
+  // low phase acts from the next rising edge and every edge stays on the core period's grid.
   initial begin
     clock_running = 0;
     clk = 0;
     fabric_clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
+    cycle_ns = period_ns;
     forever begin
-      #(period_ns * 0.5ns);
+      #(cycle_ns * 0.5ns);
       clk = 1;
       fabric_clk = clock_running ? ~fabric_clk : ~fabric_offset;
       clock_running = 1;
-      #(period_ns * 0.5ns);
+      cycle_ns = bench.drive_period_ns;
+      #(cycle_ns * 0.5ns);
       clk = 0;
     end
   end

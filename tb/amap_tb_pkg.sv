@@ -222,6 +222,7 @@ package amap_tb_pkg;
     bit fabric_level;
     int fabric_parity;
     real period_ns;
+    real drive_period_ns;
     bit pin_smp_ready;
     bit pin_awready;
     bit pin_wready;
@@ -245,6 +246,7 @@ package amap_tb_pkg;
     int reset_phase;
     int reset_seen_edges;
     int release_edge;
+    int reset_start_edge;
     bit release_off_fabric;
     bit judging;
 
@@ -424,6 +426,15 @@ package amap_tb_pkg;
     int sweep_completed [KINDS];
     int sweep_parities [KINDS];
 
+    // requests held across a reset, and the link at its start
+    bit reset_plan_held;
+    bit link_live_at_reset;
+
+    // scan test
+    real shift_period_ns;
+    int shift_edges_left;
+    bit capture_left;
+
     // after the last error nothing more is printed, so BENCH FAIL stays the last line
     function void fail(string message);
       if (stopping)
@@ -451,6 +462,8 @@ package amap_tb_pkg;
       rst_sampled[0] = rst_drive;
       if (rst_sampled[0] && !rst_sampled[1])
         release_edge = cycle;
+      if (!rst_sampled[0] && rst_sampled[1])
+        reset_start_edge = cycle;
       reset_seen_earlier = reset_seen_before;
       reset_seen_before = reset_seen;
       // two pipeline stages, then the logic sees reset one edge later
@@ -478,6 +491,12 @@ package amap_tb_pkg;
       string seen;
       string expected;
       string phase_source;
+
+      // in shift and capture axi_clk_out carries every clk pulse, and the divider's phase is lost
+      if (test_mode) begin
+        axi_model_known = 0;
+        return;
+      end
 
       if (axi_model_known) begin
         if (port_edge == EDGE_UNKNOWN)
@@ -648,13 +667,20 @@ package amap_tb_pkg;
 
     function void check_outputs();
       bit ready_low;
+      bit axi_ready_low;
       bit axi_low;
-      ready_low = reset_seen || reset_seen_before;
+      // smp_ready falls at edge A + 2, and the AXI readies at the axi_clk edge before the first one in reset
+      ready_low = !rst_sampled[2] || reset_seen || reset_seen_before;
+      axi_ready_low = edge_is_axi && (!rst_sampled[1] || reset_seen);
       // from the first axi_clk edge that sees reset; of two core edges in reset one is an axi_clk edge
       axi_low = axi_saw_reset || (reset_seen && reset_seen_before) || (reset_seen_before && reset_seen_earlier);
 
       if (ready_low && obs_smp_ready)
-        fail("smp_ready high during reset");
+        fail(reset_seen || reset_seen_before ? "smp_ready high during reset"
+                                             : $sformatf("smp_ready high after edge A + 2 = %0d", cycle));
+      if (axi_ready_low && !axi_low && (obs_awready || obs_wready || obs_arready))
+        fail($sformatf("an AXI ready output high after edge %0d, an axi_clk edge from A + 1 = %0d on",
+                       cycle, reset_start_edge + 1));
       if (axi_low) begin
         if (obs_awready || obs_wready || obs_arready)
           fail("an AXI ready output is high during reset");
@@ -685,7 +711,7 @@ package amap_tb_pkg;
       if (obs_rvalid && obs_rresp == RESP_SLVERR && obs_rdata != 0)
         fail($sformatf("SLVERR read returns data %08h", obs_rdata));
 
-      if (reset_phase == 1 && !master_holding)
+      if (reset_phase == 1 && !master_holding && !reset_plan_held)
         return;
 
       if (obs_awready && !(axi_awvalid && axi_wvalid))
@@ -704,6 +730,25 @@ package amap_tb_pkg;
         if (prev_rvalid && !axi_rready && (!obs_rvalid || obs_rdata != prev_rdata || obs_rresp != prev_rresp))
           fail("read response dropped or changed before axi_rready");
       end
+    endfunction
+
+    // No transfer may complete at an edge at which the logic sees reset (A + 3 to E + 2), since the logic
+    // would drop it while the sender counts it as taken. Both valids are those at the edge.
+    function void check_reset_transfers();
+      string reset_text;
+      if (!rst_sampled[2] && rst_sampled[3])
+        link_live_at_reset = prev_smp_ready && smp_valid;
+      if (!reset_seen)
+        return;
+      reset_text = $sformatf("at which the logic sees reset (rst_n sampled low from edge %0d)", reset_start_edge);
+      if (prev_smp_ready && smp_valid)
+        fail($sformatf("a sample taken at edge %0d, %s", cycle, reset_text));
+      if (!edge_is_axi)
+        return;
+      if (axi_awvalid && axi_wvalid && prev_awready && prev_wready)
+        fail($sformatf("a write to %04h taken at edge %0d, %s", axi_awaddr, cycle, reset_text));
+      if (axi_arvalid && prev_arready)
+        fail($sformatf("a read of %04h taken at edge %0d, %s", axi_araddr, cycle, reset_text));
     endfunction
 
     // axi master
@@ -783,6 +828,20 @@ package amap_tb_pkg;
           read_wait++;
           if (read_wait > AXI_TIMEOUT)
             fail($sformatf("no read response for %04h in %0d axi_clk cycles", ops[read_id].addr, AXI_TIMEOUT));
+        end
+      end
+
+      // a response not taken by the first axi_clk edge in reset never comes, so the bridge abandons its request
+      if (reset_seen) begin
+        if (write_state == CH_RESPONSE) begin
+          ops[write_id].aborted = 1;
+          ops[write_id].done = 1;
+          write_state = CH_IDLE;
+        end
+        if (read_state == CH_RESPONSE) begin
+          ops[read_id].aborted = 1;
+          ops[read_id].done = 1;
+          read_state = CH_IDLE;
         end
       end
     endfunction
@@ -1115,12 +1174,12 @@ package amap_tb_pkg;
           abort_axi();
         end
       end else if (reset_plan_edge == cycle + 1) begin
-        // the master keeps its transfer until the logic sees reset
+        // the master keeps its transfer until the logic sees reset, or through it where the plan holds it
         rst_drive = 0;
         reset_low_left = reset_plan_length - 1;
         reset_plan_edge = -1;
         reset_phase = 1;
-        master_holding = 1;
+        master_holding = !reset_plan_held;
       end else begin
         rst_drive = 1;
       end
@@ -1130,6 +1189,25 @@ package amap_tb_pkg;
         reset_phase = 2;
       if (reset_phase == 2 && !reset_seen && !reset_seen_before)
         reset_phase = 0;
+    endfunction
+
+    // shift edges, one capture edge, then functional mode; the clock period and both test inputs change
+    // together in the low phase, and the new period acts from the next rising edge
+    function void drive_test();
+      if (shift_edges_left > 0) begin
+        test_mode = 1;
+        scan_en = 1;
+        drive_period_ns = shift_period_ns;
+        shift_edges_left--;
+      end else if (capture_left) begin
+        test_mode = 1;
+        scan_en = 0;
+        capture_left = 0;
+      end else begin
+        test_mode = 0;
+        scan_en = 0;
+        drive_period_ns = period_ns;
+      end
     endfunction
 
     function void drive_link();
@@ -1158,6 +1236,7 @@ package amap_tb_pkg;
       observe();
       if (drain_watch && drain_irq_edge < 0 && obs_irq)
         drain_irq_edge = cycle;
+      check_reset_transfers();
       if (master_holding && reset_seen) begin
         master_holding = 0;
         bench_resetting = 1;
@@ -1172,6 +1251,7 @@ package amap_tb_pkg;
       drive_reset();
       drive_link();
       drive_axi();
+      drive_test();
       scan_in = 8'(link_random.next());
       save_observation();
       if (cycle > cycle_limit) begin
@@ -2918,6 +2998,9 @@ package amap_tb_pkg;
       int unsigned kept [1024];
       int unsigned data;
 
+      scan_test(8);
+      after_reset_checks();
+
       bring_up(1);
       pr_targets(4, 4);
       configure(3, 3, 1, 1, 0);
@@ -3038,8 +3121,162 @@ package amap_tb_pkg;
       finish_run();
       settle_sets(0, 16);
 
+      held_reset_sweep();
       reset_sweep();
     endtask
+
+    // Shift edges at the scan clock after a reset, one capture edge, then functional mode and a minimum reset.
+    // Outputs are not judged until that reset has acted, since shift and capture leave any state.
+    task automatic scan_test(int shifts);
+      link_enable = 0;
+      while (write_state != CH_IDLE || read_state != CH_IDLE || write_queue.size() > 0 || read_queue.size() > 0)
+        @(tick_done);
+      judging = 0;
+      shift_edges_left = shifts;
+      capture_left = 1;
+      @(tick_done);
+      while (test_mode)
+        @(tick_done);
+      note($sformatf("%0d shift edges and a capture edge at %0.3f ns, then functional mode", shifts, shift_period_ns));
+      apply_reset(8);
+    endtask
+
+    // a write and a read of INT_ENABLE held valid across a reset that starts in every core cycle around their
+    // handshake, during a run with the link valid in every cycle
+    task automatic held_reset_sweep();
+      int lag_permille;
+      int last;
+      int cases;
+
+      lag_permille = wvalid_lag_permille;
+      wvalid_lag_permille = 0;
+      bready_permille = 1000;
+      rready_permille = 1000;
+      link_data_mode = DATA_UNIFORM;
+      link_valid_permille = 1000;
+      link_gap_permille = 0;
+      clear_int_status(INT_SWAP_DONE | INT_DRAIN_DONE);
+      if (fill_set != 0)
+        swap_idle();
+      measure_spans();
+
+      cases = 0;
+      held_before = 0;
+      held_abandoned = 0;
+      held_after = 0;
+      held_live_resets = 0;
+      last = span_response[SHAPE_WRITE] > span_response[SHAPE_READ] ? span_response[SHAPE_WRITE]
+                                                                      : span_response[SHAPE_READ];
+      for (int offset = -5; offset <= last + 2; offset++) begin
+        held_case(offset);
+        cases++;
+      end
+      note({$sformatf("requests held across reset: %0d resets, %0d requests answered before the reset, ", cases,
+                      held_before),
+            $sformatf("%0d abandoned, %0d taken after it; the link took a sample at edge A + 2 of %0d", held_abandoned,
+                      held_after, held_live_resets)});
+      if (held_before == 0 || held_abandoned == 0 || held_after == 0)
+        fail("bench: the held requests' resets missed a part of the handshake");
+      if (held_live_resets != cases)
+        fail($sformatf("bench: the link was idle at the start of %0d of %0d resets", cases - held_live_resets, cases));
+
+      wvalid_lag_permille = lag_permille;
+      apply_reset(8);
+      after_reset_checks();
+    endtask
+
+    int held_before;
+    int held_abandoned;
+    int held_after;
+    int held_live_resets;
+
+    // rst_n falls offset edges after the write and the read are issued together
+    task automatic held_case(int offset);
+      int issue;
+      int start_edge;
+      int limit;
+      int wid;
+      int rid;
+      int old_value;
+      int data;
+      int expected;
+      int write_edge;
+      int read_edge;
+      int value;
+      int kept;
+
+      old_value = reg_shadow[ADDR_INT_ENABLE >> 2];
+      data = (stimulus.next() & ~3) | (old_value % 3 + 1);
+      link_enable = 1;
+      start_run();
+      issue = next_axi_edge(cycle + 8);
+      start_edge = issue + offset;
+      plan_reset(start_edge);
+      reset_plan_held = 1;
+      sweep_context = $sformatf(" (held across reset: write and read issued at edge %0d, rst_n low from %0d for %0d)",
+                                issue, start_edge, reset_plan_length);
+      wait_until(issue - 1);
+      wid = issue_write(ADDR_INT_ENABLE, data, 15);
+      rid = issue_read(ADDR_INT_ENABLE);
+
+      limit = issue + 200;
+      while (!(ops[wid].done && ops[rid].done && reset_phase == 0 && release_edge > start_edge) && cycle < limit)
+        @(tick_done);
+      if (cycle >= limit) begin
+        fail("held requests not answered or abandoned within 200 cycles");
+        abort_axi();
+      end
+      reset_plan_held = 0;
+      forget_state();
+      if (reset_start_edge != start_edge)
+        fail($sformatf("bench: rst_n first sampled low at edge %0d, planned %0d", reset_start_edge, start_edge));
+      held_live_resets += link_live_at_reset;
+
+      write_edge = ops[wid].accept_edge;
+      read_edge = ops[rid].accept_edge;
+      held_outcome(wid);
+      held_outcome(rid);
+
+      // a read taken with or after the write sees it, unless the reset came between them
+      kept = data & register_mask(ADDR_INT_ENABLE);
+      if (!ops[rid].aborted && ops[rid].resp == RESP_OKAY) begin
+        if (read_edge >= release_edge + 4)
+          expected = write_edge >= release_edge + 4 && write_edge <= read_edge ? kept : 0;
+        else
+          expected = write_edge >= 0 && write_edge <= read_edge ? kept : old_value;
+        if (ops[rid].read_data != expected)
+          fail($sformatf("INT_ENABLE read taken at edge %0d returned %08h, expected %08h (write taken at %0d, E = %0d)",
+                         read_edge, ops[rid].read_data, expected, write_edge, release_edge));
+      end
+      reg_shadow[ADDR_INT_ENABLE >> 2] = write_edge >= release_edge + 4 ? kept : 0;
+
+      read_status(value);
+      if (value != 0)
+        fail($sformatf("STATUS %08h after a reset with requests held across it", value));
+      sweep_context = "";
+    endtask
+
+    // answered before the reset, abandoned there, or taken at E + 4 or later and answered
+    function void held_outcome(int id);
+      string what;
+      what = ops[id].write ? $sformatf("write to %04h", ops[id].addr) : $sformatf("read of %04h", ops[id].addr);
+      if (ops[id].accept_edge < 0) begin
+        fail($sformatf("%s held across the reset was never taken", what));
+      end else if (ops[id].accept_edge <= reset_start_edge + 2) begin
+        if (ops[id].aborted)
+          held_abandoned++;
+        else
+          held_before++;
+        if (!ops[id].aborted && ops[id].resp != RESP_OKAY)
+          fail($sformatf("%s answered before the reset returned %s", what, resp_name(ops[id].resp)));
+      end else if (ops[id].accept_edge >= release_edge + 4) begin
+        held_after++;
+        if (ops[id].aborted)
+          fail($sformatf("%s held across the reset, taken at edge %0d, got no response", what, ops[id].accept_edge));
+        else if (ops[id].resp != RESP_OKAY)
+          fail($sformatf("%s held across the reset returned %s", what, resp_name(ops[id].resp)));
+      end
+    endfunction
 
     // the release just made set the divider's phase, lengthening the period that ends at E + 2
     function void check_phase_move(bit on_fabric);
@@ -3493,6 +3730,11 @@ package amap_tb_pkg;
       test_name = name;
       seed = number;
       period_ns = clock_period;
+      drive_period_ns = clock_period;
+      // the scan clock's 10 ns, rounded to whole core periods
+      shift_period_ns = clock_period * $rtoi(10.0 / clock_period + 0.5);
+      shift_edges_left = 0;
+      capture_left = 0;
       cycle_limit = name == "reset" ? 800000 : 200000;
       stimulus = new(seed);
       link_random = new(seed + 1000);
@@ -3513,6 +3755,7 @@ package amap_tb_pkg;
       reset_seen_earlier = 0;
       reset_seen_edges = 0;
       release_edge = -1;
+      reset_start_edge = -1;
       release_off_fabric = 0;
       judging = 0;
 
@@ -3675,6 +3918,8 @@ package amap_tb_pkg;
 
       reset_plan_edge = -1;
       reset_plan_length = 8;
+      reset_plan_held = 0;
+      link_live_at_reset = 0;
       master_holding = 0;
       sweep_context = "";
       for (int i = 0; i < SHAPES; i++) begin

@@ -11,7 +11,7 @@
    localparam int AXI_TIMEOUT = 40;
    localparam int CH_IDLE = 0;
    localparam int CH_ADDRESS = 1;
-@@ -411,6 +411,7 @@
+@@ -413,6 +413,7 @@
      int marked_bits [$];
      int plain_bits;
      bit touched [2][1024];
@@ -19,7 +19,7 @@
      int fill_set;
      bit fill_set_known;
      int next_window;
-@@ -1479,10 +1480,12 @@
+@@ -1559,10 +1560,12 @@
        int found;
        int resp;
        int mismatches;
@@ -32,7 +32,7 @@
        end
        last = model.windows;
        for (int w = next_window; w < last; w++)
-@@ -1512,6 +1515,7 @@
+@@ -1592,6 +1595,7 @@
        while (gained < total && found < last) begin
          for (int i = 0; i < INCREMENTS; i++) begin
            index = model.increments[INCREMENTS * found + i];
@@ -40,7 +40,7 @@
            reconciled_overflow |= expected[index] == FULL_SCALE;
            gained += counted(expected[index]) - expected[index];
            expected[index] = counted(expected[index]);
-@@ -1524,6 +1528,7 @@
+@@ -1604,6 +1608,7 @@
        if (expect_all && found != last)
          fail($sformatf("set %0d holds windows %0d to %0d, expected up to %0d", set, next_window, found - 1,
                         last - 1));
@@ -48,7 +48,7 @@
        if (reconciled_overflow) begin
          overflow_known |= 1 << set;
          overflow_possible |= 1 << set;
-@@ -1558,6 +1563,22 @@
+@@ -1638,6 +1643,22 @@
        return count;
      endfunction
  
@@ -71,7 +71,7 @@
      // with a swap interval, window i lies in set first ^ (i / N) % 2
      task automatic reconcile_interval(int set, bit full, int extra);
        bit chosen [1024];
-@@ -1566,11 +1587,13 @@
+@@ -1646,11 +1667,13 @@
        int resp;
        int mismatches;
        int windows_in_set;
@@ -85,7 +85,7 @@
        end
        reconciled_overflow = 0;
        for (int w = 0; w < model.windows; w++)
-@@ -1578,6 +1601,7 @@
+@@ -1658,6 +1681,7 @@
            windows_in_set++;
            for (int i = 0; i < INCREMENTS; i++) begin
              chosen[model.increments[INCREMENTS * w + i]] = 1;
@@ -93,7 +93,7 @@
              reconciled_overflow |= expected[model.increments[INCREMENTS * w + i]] == FULL_SCALE;
              expected[model.increments[INCREMENTS * w + i]] = counted(expected[model.increments[INCREMENTS * w + i]]);
            end
-@@ -1586,6 +1610,7 @@
+@@ -1666,6 +1690,7 @@
          overflow_known |= 1 << set;
          overflow_possible |= 1 << set;
        end
@@ -101,7 +101,7 @@
        for (int i = 0; i < extra; i++)
          chosen[stimulus.below(1024)] = 1;
        mismatches = 0;
-@@ -2763,14 +2788,15 @@
+@@ -2843,14 +2868,15 @@
        link_gap_permille = 0;
        link_enable = 1;
  
@@ -122,7 +122,7 @@
        swap_idle();
  
        start_run();
-@@ -2796,6 +2822,13 @@
+@@ -2876,6 +2902,13 @@
          end
          for (int i = 0; i < 24; i++)
            preload(!fill_set, stimulus.below(1024), stimulus.next(), 15, RESP_OKAY, resp);
@@ -136,7 +136,7 @@
          clear_int_status(INT_SWAP_DONE);
          event_possible |= INT_SWAP_DONE;
          swap_outstanding = 1;
-@@ -2876,6 +2909,9 @@
+@@ -2956,6 +2989,9 @@
        preload(!fill_set, twice, FULL_SCALE - 2, 15, RESP_OKAY, resp);
        preload(!fill_set, once, FULL_SCALE - 1, 15, RESP_OKAY, resp);
        preload(!fill_set, idle, FULL_SCALE, 15, RESP_OKAY, resp);
@@ -146,7 +146,7 @@
        check_overflow(0, "after preloads at and near full scale");
        swap_idle();
        overflow_run(2);
-@@ -2886,6 +2922,9 @@
+@@ -2966,6 +3002,9 @@
        preload(filling, hot, FULL_SCALE - 1, 15, RESP_OKAY, resp);
        preload(filling, twice, 0, 15, RESP_OKAY, resp);
        preload(filling, once, 0, 15, RESP_OKAY, resp);
@@ -156,7 +156,7 @@
        swap_idle();
        overflow_run(2);
        check_overflow(1 << filling, "after a counter at full scale minus one was hit in two consecutive cycles");
-@@ -2893,6 +2932,7 @@
+@@ -2973,6 +3012,7 @@
        // hits at full scale in every decoded cycle of one set, while firmware preloads and clears the other
        swap_idle();
        preload(!fill_set, hot, FULL_SCALE, 15, RESP_OKAY, resp);
@@ -164,7 +164,7 @@
        swap_idle();
        other = !fill_set;
        link_bits_mode = BITS_ONES;
-@@ -2936,6 +2976,7 @@
+@@ -3016,6 +3056,7 @@
        clear_access_set();
        filling = fill_set;
        preload(!filling, hot, FULL_SCALE, 15, RESP_OKAY, resp);
@@ -172,7 +172,7 @@
        reg_write(ADDR_SWAP_INTERVAL, 1);
        marked_samples.delete();
        marked_bits.delete();
-@@ -2950,6 +2991,7 @@
+@@ -3030,6 +3071,7 @@
        if (fill_set == filling)
          swap_idle();
        preload(filling, hot, FULL_SCALE, 15, RESP_OKAY, resp);
@@ -180,7 +180,7 @@
        swap_idle();
        link_bits_mode = BITS_ONES;
        overflow_run(3);
-@@ -4735,6 +4777,10 @@
+@@ -4980,6 +5022,10 @@
          "overflow_interrupt_reset": test_overflow_interrupt_reset();
          default: fail($sformatf("unknown test %s", test_name));
        endcase

@@ -45,7 +45,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        ADDR_OFFSET0: return 'h3f;
        ADDR_OFFSET1: return 'h3f;
        ADDR_SCALE: return 'hf;
-@@ -394,6 +396,10 @@
+@@ -396,6 +398,10 @@
      int status_maybe_set;
      int event_possible;
      int irq_settle;
@@ -56,7 +56,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
  
      // register and histogram knowledge
      int reg_shadow [64];
-@@ -643,6 +649,9 @@
+@@ -662,6 +668,9 @@
        status_known_set = 0;
        status_maybe_set = 0;
        event_possible = 0;
@@ -66,7 +66,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        run_status_value = 0;
        run_status_known = 1;
        run_status_edge = cycle;
-@@ -886,20 +895,48 @@
+@@ -945,20 +954,48 @@
        end
  
        if (addr == ADDR_INT_ENABLE) begin
@@ -118,7 +118,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        if (irq_settle > 0) begin
          irq_settle--;
          return;
-@@ -1184,6 +1221,10 @@
+@@ -1263,6 +1300,10 @@
        if (judging)
          check_outputs();
        check_irq();
@@ -129,7 +129,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        link_transfer();
        period_update();
        drive_reset();
-@@ -1336,6 +1377,7 @@
+@@ -1416,6 +1457,7 @@
        if ((overflow_known & ~(value >> ST_OVERFLOW_SHIFT) & 3) != 0)
          fail($sformatf("STATUS overflow flags %0d lost a flag that is set (%0d)", (value >> ST_OVERFLOW_SHIFT) & 3,
                         overflow_known));
@@ -137,7 +137,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        if ((value & ST_DRAINING) && !(value & ST_RUNNING))
          fail($sformatf("STATUS shows DRAINING without RUNNING: %08h", value));
        if (run_status_known && run_status_edge < ops[id].issue_edge - 4
-@@ -1368,13 +1410,13 @@
+@@ -1448,13 +1490,13 @@
        axi_read(ADDR_INT_STATUS, value, resp);
        if (resp != RESP_OKAY)
          fail($sformatf("INT_STATUS read returned %s", resp_name(resp)));
@@ -154,7 +154,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        if (irq_settle < 2)
          irq_settle = 2;
      endtask
-@@ -1587,11 +1629,11 @@
+@@ -1667,11 +1709,11 @@
        apply_reset(length);
      endtask
  
@@ -168,7 +168,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        clear_outstanding = 0;
        fill_set = 0;
        fill_set_known = 1;
-@@ -1603,12 +1645,22 @@
+@@ -1683,12 +1725,22 @@
          end
      endfunction
  
@@ -194,7 +194,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        if (ops[id].resp != RESP_OKAY) begin
          fail($sformatf("CLEAR returned %s", resp_name(ops[id].resp)));
          return;
-@@ -1617,6 +1669,8 @@
+@@ -1697,6 +1749,8 @@
        clear_act_edge = ops[id].accept_edge + (command_latency >= 0 ? command_latency : 0);
        overflow_known &= ~(1 << !fill_set);
        overflow_possible &= ~(1 << !fill_set);
@@ -203,7 +203,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        start = cycle;
        value = ST_CLEAR_BUSY;
        while (value & ST_CLEAR_BUSY) begin
-@@ -2367,6 +2421,30 @@
+@@ -2447,6 +2501,30 @@
          fail("irq high after INT_STATUS was cleared");
        read_int_status(value);
  
@@ -234,7 +234,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
        // a run: RUN refused while running, CLEAR refused while a swap is pending, window count
        pr_targets(4, 4);
        configure(0, 0, 1, 1, 0);
-@@ -2881,6 +2959,22 @@
+@@ -2961,6 +3039,22 @@
        check_overflow(0, "after the reset");
      endtask
  
@@ -257,7 +257,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
      // a STATUS access that acts in the core cycle ending on edge act_edge
      task automatic status_at(bit write, int data, int act_edge, output int id);
        if (!is_axi_edge(act_edge) || cycle >= act_edge - write_to_act - 1) begin
-@@ -3000,6 +3094,558 @@
+@@ -3080,6 +3174,558 @@
        wvalid_lag_permille = lag_permille;
      endtask
  
@@ -816,7 +816,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
      // swaps at and after a stop
      task automatic test_drain_swap();
        int value;
-@@ -3963,6 +4609,11 @@
+@@ -4206,6 +4852,11 @@
        status_maybe_set = 0;
        event_possible = 0;
        irq_settle = 0;
@@ -828,7 +828,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
  
        for (int i = 0; i < 64; i++)
          reg_shadow[i] = 0;
-@@ -4056,7 +4707,11 @@
+@@ -4301,7 +4952,11 @@
  
        case (test_name)
          "workload": test_workload();
@@ -841,7 +841,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
          "swap": test_swap();
          "auto_swap": test_auto_swap();
          "events": test_events();
-@@ -4070,10 +4725,14 @@
+@@ -4315,10 +4970,14 @@
            apply_reset(8);
            test_overflow();
            test_overflow_race();

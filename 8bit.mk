@@ -60,7 +60,7 @@ BIT8_FUNCTION_STEPS = 8bit-bench 8bit-bench-case 8bit-compare 8bit-compare-case 
 
 8bit-source: $(BIT8_DESIGN)
 
-$(BIT8_DESIGN): eco/series eco/metal/series eco/lp/series eco/8bit/series $(BIT8_SERIES)
+$(BIT8_DESIGN): eco/series eco/metal/series eco/lp/series eco/8bit/series $(BIT8_SERIES) $(ECO_BASE_FILES)
 	$(call patched_design,$(BIT8_SRC),$(BIT8_SERIES))
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["flow"]["sdc"] = [sys.argv[2]]; \
 		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(LP_SDC)/func.sdc

@@ -49,7 +49,10 @@ python3 -c 'import json, sys; src = sys.argv[1]; d = json.load(open(src + "/desi
 	json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $@
 endef
 
-$(ECO_DESIGN): eco/series $(ECO_SERIES)
+# the base's files that every patched copy starts from
+ECO_BASE_FILES = $(addprefix $(ECO_BASE)/,design.json $(RTL) $(BENCH_SOURCES) doc/specification.rst doc/interface.rst)
+
+$(ECO_DESIGN): eco/series $(ECO_SERIES) $(ECO_BASE_FILES)
 	$(call patched_design,$(ECO_SRC),$(ECO_SERIES))
 
 # the patched bench, each run of the design file

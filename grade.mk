@@ -290,7 +290,7 @@ GRADE_TRIAL_SYNTH = $(GRADE_TRIAL)/synth
 
 .PHONY: grade-spare-trial grade-spare-trial-route grade-spare-trial-case
 
-$(GRADE_TRIAL_DESIGN): eco/series eco/metal/series $(METAL_SERIES) $(GRADE_TRIAL_PATCH)
+$(GRADE_TRIAL_DESIGN): eco/series eco/metal/series $(METAL_SERIES) $(GRADE_TRIAL_PATCH) $(ECO_BASE_FILES)
 	$(call patched_design,$(GRADE_TRIAL)/src,$(METAL_SERIES) $(GRADE_TRIAL_PATCH))
 
 # synthesis as for the grade

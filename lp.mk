@@ -57,7 +57,7 @@ lp_list = $(call design_list,$(1),$(LP_DESIGN))
 lp-source: $(LP_DESIGN)
 
 # The revision's design file names its own functional constraints.
-$(LP_DESIGN): eco/series eco/metal/series eco/lp/series $(LP_SERIES)
+$(LP_DESIGN): eco/series eco/metal/series eco/lp/series $(LP_SERIES) $(ECO_BASE_FILES)
 	$(call patched_design,$(LP_SRC),$(LP_SERIES))
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["flow"]["sdc"] = [sys.argv[2]]; \
 		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(LP_SDC)/func.sdc

@@ -30,7 +30,7 @@ metal-synth: $(METAL_DIR)/synth/netlist.v
 
 metal-equiv-synth: $(METAL_DIR)/equiv_synth/pass
 
-$(METAL_DESIGN): eco/series eco/metal/series $(METAL_SERIES)
+$(METAL_DESIGN): eco/series eco/metal/series $(METAL_SERIES) $(ECO_BASE_FILES)
 	$(call patched_design,$(METAL_SRC),$(METAL_SERIES))
 
 $(METAL_DIR)/bench/pass: $(METAL_DESIGN)

@@ -42,7 +42,7 @@ Histogram counters saturate at full scale; overflow flags of both sets in STATUS
  
 --- a/rtl/amap_axi_regs.sv
 +++ b/rtl/amap_axi_regs.sv
-@@ -40,6 +40,7 @@
+@@ -41,6 +41,7 @@
    input  logic [15:0]  window_count,
    input  logic         evt_swap_done,
    input  logic         evt_drain_done,
@@ -50,7 +50,7 @@ Histogram counters saturate at full scale; overflow flags of both sets in STATUS
    output logic         hist_req,
    output logic         hist_write,
    output logic         hist_set,
-@@ -301,6 +302,20 @@
+@@ -302,6 +303,20 @@
      end
    end
  
@@ -71,7 +71,7 @@ Histogram counters saturate at full scale; overflow flags of both sets in STATUS
    // target levels behind one clock gate
    logic       target_write;
    logic [4:0] target_index;
-@@ -348,6 +363,7 @@
+@@ -349,6 +364,7 @@
            register_value[2] = ~access_set;
            register_value[3] = swap_pending;
            register_value[4] = clear_busy;
@@ -81,7 +81,7 @@ Histogram counters saturate at full scale; overflow flags of both sets in STATUS
          WordIntEnable:
 --- a/rtl/altair_map.sv
 +++ b/rtl/altair_map.sv
-@@ -102,6 +102,7 @@
+@@ -104,6 +104,7 @@
    logic                llr_x;
    logic                llr_y;
    logic [3:0]          llr_tag;
@@ -89,7 +89,7 @@ Histogram counters saturate at full scale; overflow flags of both sets in STATUS
  
    // reset pipeline
    // two stages on rst_n and the reset register, so that the logic sees its
-@@ -173,6 +174,7 @@
+@@ -182,6 +183,7 @@
      .window_count      (window_count),
      .evt_swap_done     (evt_swap_done),
      .evt_drain_done    (evt_drain_done),
@@ -97,7 +97,7 @@ Histogram counters saturate at full scale; overflow flags of both sets in STATUS
      .hist_req          (hist_req),
      .hist_write        (hist_write),
      .hist_set          (hist_set),
-@@ -303,6 +305,7 @@
+@@ -313,6 +315,7 @@
      .hist_rdata     (hist_rdata),
      .access_set     (access_set),
      .clear_busy     (clear_busy),

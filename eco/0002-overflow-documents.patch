@@ -11,7 +11,7 @@ Specification and interface: saturating counters and the overflow flags
  While one set fills, firmware may read, preload and clear the other.
  
  Schedule
-@@ -246,6 +246,17 @@
+@@ -263,6 +263,17 @@
  Firmware preload and clear write only the access set, and fill-set updates
  never forward from them, because the sets differ.
  
@@ -29,7 +29,7 @@ Specification and interface: saturating counters and the overflow flags
  Clocks, reset and modes
  -----------------------
  
-@@ -420,6 +431,7 @@
+@@ -449,6 +460,7 @@
  ``clear_busy``         1          a clear is running
  ``evt_swap_done``      1          pulse when the access set changes
  ``evt_drain_done``     1          pulse when the drain's last histogram write is done
@@ -37,7 +37,7 @@ Specification and interface: saturating counters and the overflow flags
  =====================  =========  ==========================================================================
  
  The sequencer drives the detector with two sample streams, each word in the
-@@ -501,7 +513,7 @@
+@@ -530,7 +542,7 @@
  and LLR
  =======================  ===========  =====  ======================================  =============
  
@@ -48,7 +48,7 @@ Specification and interface: saturating counters and the overflow flags
  -------------
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -119,10 +119,9 @@
+@@ -126,10 +126,9 @@
  =========  =================  ======  ==============================================================
  0x000      ``CTRL``           W       bit 0 RUN, bit 1 STOP, bit 2 CLEAR, bit 3 SWAP (commands,
                                        read as 0)
@@ -62,7 +62,7 @@ Specification and interface: saturating counters and the overflow flags
  0x008      ``INT_ENABLE``     RW      bit 0 SWAP_DONE, bit 1 DRAIN_DONE
  0x00C      ``INT_STATUS``     RW1C    bit 0 SWAP_DONE, bit 1 DRAIN_DONE
  0x010      ``OFFSET0``        RW*     bits 5:0, reader 0 offset, two's complement
-@@ -141,7 +140,8 @@
+@@ -148,7 +147,8 @@
  whatever its strobes.
  Command bits and fields of up to 8 bits are written through byte lane 0, and
  ``SWAP_INTERVAL`` bits 15:8 through lane 1.
@@ -72,7 +72,7 @@ Specification and interface: saturating counters and the overflow flags
  All registers reset to 0.
  
  ``STATUS.ACTIVE_SET`` names the set reserved for decoding, and firmware may
-@@ -184,6 +184,22 @@
+@@ -191,6 +191,22 @@
  A preload writes the strobed bytes of one counter and leaves the others of its
  word unchanged.
  
@@ -95,7 +95,7 @@ Specification and interface: saturating counters and the overflow flags
  Collisions
  ----------
  
-@@ -215,6 +231,9 @@
+@@ -225,6 +241,9 @@
  link transfer and STOP in one cycle             a sample is taken only while ``smp_ready`` is 1, which is 0 from
                                                  the cycle after STOP acts
  event and firmware clear in one cycle           the event wins, and the bit stays 1

@@ -25,7 +25,7 @@
  The histogram has two sets.
  Each set has four 128-word macros, one for each counter group, and each
  64-bit word holds two 32-bit counters for one bin, the low half for the other
-@@ -369,13 +374,18 @@
+@@ -398,13 +403,18 @@
  ============================  =====  ========================  ==================================================
  sample bank                   4      ``fakeram7_64x21``        one window each, bits 6:0 ``r0``, 13:7 ``r1``,
                                                                 14 ``x``, 15 ``y``, bits 20:16 written 0 and unread
@@ -46,7 +46,7 @@
  Only the wrappers ``amap_sram_bank`` and ``amap_regfile`` name the macros.
  The kit ships no usable simulation model of either, so the project writes
  its own (``models/``).
-@@ -397,7 +407,7 @@
+@@ -426,7 +436,7 @@
                            forward-metric store and the LLR unit
  ``amap_branch_metric``    distances and 64 branch metrics, pipelined (two instances)
  ``amap_acs_array``        16 ACS units, forward or backward (two instances)
@@ -55,7 +55,7 @@
  ``amap_llr``              re-reference, 64 sums, four 32-input max trees, two differences
  ``amap_histogram``        binning, read-increment-write with forwarding, access set, firmware
                            access, clear
-@@ -544,7 +554,7 @@
+@@ -573,7 +583,7 @@
  west edge, middle               ``smp_*`` pins, the four sample banks in a column flush with the edge,
                                  pins facing east
  west channel                    window writer, bank multiplexers, port buffers

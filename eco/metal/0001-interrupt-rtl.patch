@@ -2,7 +2,7 @@ Overflow interrupt: INT_ENABLE and INT_STATUS bit 2, set by a rise of either ove
 
 --- a/rtl/amap_axi_regs.sv
 +++ b/rtl/amap_axi_regs.sv
-@@ -240,11 +240,11 @@
+@@ -241,11 +241,11 @@
    logic       write_mapped;
    logic       write_low_byte;
    logic       write_high_byte;
@@ -19,7 +19,7 @@ Overflow interrupt: INT_ENABLE and INT_STATUS bit 2, set by a rise of either ove
    logic       config_write;
    logic       config_clk;
  
-@@ -288,14 +288,14 @@
+@@ -289,14 +289,14 @@
    end
  
    // interrupt, an event wins over a clear in the same cycle
@@ -39,7 +39,7 @@ Overflow interrupt: INT_ENABLE and INT_STATUS bit 2, set by a rise of either ove
      end else begin
        int_enable <= int_enable_next;
        int_status <= int_status_next;
-@@ -305,16 +305,23 @@
+@@ -306,16 +306,23 @@
    // overflow flags, an overflow wins over a clear in the same cycle
    logic [1:0] overflow;
    logic [1:0] overflow_clear;
@@ -69,7 +69,7 @@ Overflow interrupt: INT_ENABLE and INT_STATUS bit 2, set by a rise of either ove
  
    // target levels behind one clock gate
    logic       target_write;
-@@ -367,9 +374,9 @@
+@@ -368,9 +375,9 @@
            register_value[31:16] = window_count;
          end
          WordIntEnable:

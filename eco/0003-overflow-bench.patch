@@ -457,7 +457,7 @@ Model and testbench: saturating counts and the overflow flags, run with the prel
      // swaps at and after a stop
      task automatic test_drain_swap();
        int value;
-@@ -3998,8 +4310,15 @@
+@@ -4000,8 +4312,15 @@
          "extremes": test_extremes();
          "config_lock": test_config_lock();
          "registers": test_registers();

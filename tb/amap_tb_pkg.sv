@@ -3206,7 +3206,9 @@ package amap_tb_pkg;
       int kept;
 
       old_value = reg_shadow[ADDR_INT_ENABLE >> 2];
-      data = (stimulus.next() & ~3) | (old_value % 3 + 1);
+      // bits 1:0 change, and bit 2 stays 0 so that a wider INT_ENABLE keeps
+      // its reset value there
+      data = (stimulus.next() & ~7) | (old_value % 3 + 1);
       link_enable = 1;
       start_run();
       issue = next_axi_edge(cycle + 8);

@@ -180,7 +180,7 @@
        swap_idle();
        link_bits_mode = BITS_ONES;
        overflow_run(3);
-@@ -4980,6 +5022,10 @@
+@@ -4982,6 +5024,10 @@
          "overflow_interrupt_reset": test_overflow_interrupt_reset();
          default: fail($sformatf("unknown test %s", test_name));
        endcase

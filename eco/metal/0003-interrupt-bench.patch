@@ -816,7 +816,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
      // swaps at and after a stop
      task automatic test_drain_swap();
        int value;
-@@ -4206,6 +4852,11 @@
+@@ -4208,6 +4854,11 @@
        status_maybe_set = 0;
        event_possible = 0;
        irq_settle = 0;
@@ -828,7 +828,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
  
        for (int i = 0; i < 64; i++)
          reg_shadow[i] = 0;
-@@ -4301,7 +4952,11 @@
+@@ -4303,7 +4954,11 @@
  
        case (test_name)
          "workload": test_workload();
@@ -841,7 +841,7 @@ Model and testbench: the overflow interrupt, INT_STATUS and INT_ENABLE bit 2, ru
          "swap": test_swap();
          "auto_swap": test_auto_swap();
          "events": test_events();
-@@ -4315,10 +4970,14 @@
+@@ -4317,10 +4972,14 @@
            apply_reset(8);
            test_overflow();
            test_overflow_race();

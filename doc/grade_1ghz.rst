@@ -134,6 +134,9 @@ on M2 to M5 in a copy of the layout.
 Everything it writes stays in ``build/1ghz/trial``, and neither sign-off nor
 CI runs it.
 Its results are in run t01.
+Its RTL patch and cone file name lines and nets of release 1.6, so the
+trial runs at commit 14140cf; the layouts of later releases no longer match
+it.
 
 ======================  ==========================================  ========
 new cell                spare taken                                 distance

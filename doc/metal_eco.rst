@@ -165,8 +165,9 @@ event logic and lost 118 ps at ``irq`` (the development record, attempt 2).
 ============================  ==================================================================
 register                      next state
 ============================  ==================================================================
-``int_enable[2]``             ``OAI22`` of the write select, write data and held value, ``AND2``
-                              with the inverted reset
+``int_enable[2]``             ``OA211`` of the inverted write select or the write data, the
+                              write select or the held value (``OR2``, with an ``INV`` of the
+                              register's output) and the inverted reset
 ``int_status[2]``             ``OR3`` of ``flag0_next & flag0_free``, ``flag1_next &
                               flag1_free`` and the held value (``AOI21`` of the clear and the
                               bit, ``AND2`` with the inverted reset)

@@ -131,8 +131,11 @@ finish                extracts, times and writes the database, DEF, netlist and 
 
 A touched net with wires on the held layers keeps all its wires, and its new
 loads join it by a branch, a net of its own in the scratch session.
-The branch ends on one of the old net's load pins, or on a pin drawn over
-the old net's wire segment on M2 to M5, whichever lies nearer the new loads.
+The branch ends on a pin drawn over the old net's wire segment on M2 to M5
+that lies nearest the new loads, and on the nearest load pin only where the
+old net has no such segment, because a branch that ends on a load pin lays a
+via stack of its own beside the old net's, which the scratch session does
+not see.
 The other touched nets are routed first, with every old shape in place, and
 the branches in a second pass.
 The splice leaves out the branch's wires and vias that the old net already

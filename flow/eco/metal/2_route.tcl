@@ -148,7 +148,10 @@ dict for {name loads} $branch_loads {
     flow_error "net $name has no load pin and no wire on $metal_eco_layers for a branch"
   }
 
-  if {$sink ne "" && ($segment eq "" || $sink_gap < $segment_gap)} {
+  # A branch that ends on a load pin lays a via stack of its own beside the
+  # old net's, which the scratch session does not see, so it ends on a pin
+  # only where the old net has no segment to take.
+  if {$segment eq ""} {
     set box [$sink getBBox]
     set reach [dbu $metal_tap_clearance]
     set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \

@@ -36,7 +36,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads
 # simulation: poppy
 SIM = poppy
 # simulator command that takes a file list
-SIM_FILES = $(SIM) sim --threads $(THREADS) -f
+SIM_FILES = $(SIM) sim --threads $(THREADS) $(addprefix -D,$(BENCH_DEFINES)) -f
 
 # equivalence: eqcheck, against a reference that gatesyn writes from the RTL
 EQUIV = eqcheck

@@ -40,6 +40,8 @@ include flow/checks.mk
 # sources
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_SOURCES = $(wildcard tb/*)
+# the bench's macro definitions, which every simulation of the project takes
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"].get("defines", [])))')
 MODELS = $(wildcard models/*.v)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FUNC_SDC = constraints/func.sdc

@@ -24,6 +24,7 @@
     "files": ["tb/amap_ref_model.sv", "tb/amap_tb_pkg.sv", "tb/altair_map_tb.sv"],
     "inc": [],
     "data": [],
+    "defines": ["AMAP_TOP_SCAN_EN"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset +seed=2", "+test=swap +seed=3", "+test=auto_swap +seed=4", "+test=events +seed=5", "+test=stalls +seed=6", "+test=noise_free +seed=7", "+test=config_lock +seed=8", "+test=registers +seed=9", "+test=preload +seed=10", "+test=drain_swap +seed=11", "+test=extremes +seed=12"]
   },

@@ -20,8 +20,12 @@ module fakeram7_64x21 (
   end
 
   // Gated clock pin, judged as in the register file's model: only while the
-  // top's scan_en is 0.
+  // top's scan_en is 0, where a bench defines AMAP_TOP_SCAN_EN.
+`ifdef AMAP_TOP_SCAN_EN
   wire functional = altair_map.scan_en === 1'b0;
+`else
+  wire functional = 1'b1;
+`endif
   reg  armed = 1'b0;
 
   // a start value of the core clock or the gate's latch could raise the pin at time 0, so judge it only after a fall

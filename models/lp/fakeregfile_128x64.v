@@ -26,10 +26,15 @@ module fakeregfile_128x64 (
 
   // Gated clock pins, for the low-power revision's benches. They are judged
   // only while the design's scan_en is 0, because in shift every gate passes
-  // every edge. scan_en is read upward through the top module's name, which
-  // resolves with or without a bench. A part that clocks the macro every
-  // cycle fails the checks.
+  // every edge. A bench defines AMAP_TOP_SCAN_EN and scan_en is then read
+  // upward through the top module's name; a model elaborated alone, where
+  // no top stands above it, judges every edge. A part that clocks the macro
+  // every cycle fails the checks.
+`ifdef AMAP_TOP_SCAN_EN
   wire functional = altair_map.scan_en === 1'b0;
+`else
+  wire functional = 1'b1;
+`endif
   real period_ns;
   real read_rise_ns;
   real write_rise_ns;

@@ -213,9 +213,12 @@ with an unknown clock or enable is not judged.
 The pins are judged only while the design's ``scan_en`` is 0, because every
 gate passes every edge in shift, and a shift edge starts the read-to-write
 comparison afresh.
-The models read it as ``altair_map.scan_en``, an upward reference to the
-top module, which resolves in a bench and in sign-off's elaboration of the
-design alone.
+Where a bench defines ``AMAP_TOP_SCAN_EN``, as the design file's bench
+does for sign-off and the Makefile does for every simulation of the
+project, the models read it as ``altair_map.scan_en``, an upward reference
+to the top module.
+A model elaborated alone, as sign-off's macro check reads it, has no top
+above it and judges every edge.
 They would fail the production part, which clocks every macro port in every
 cycle, and are therefore named only by the revision's sign-off configuration,
 ``make lp-bench`` and ``make lp-model-case``, and the scan shift check,

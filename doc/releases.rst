@@ -44,6 +44,8 @@ late change    none        \-       r11    a0fe159, on       ``altair_map_eco``
                                                              ``altair_map_compact``
 1.6            v1.6        14140cf  r22    1e61b0b           the above,
                                                              ``altair_map_8bit``
+1.7            v1.7        (below)  r25    b5beb36           the same seven, laid out again
+                                                             after the ready change
 =============  ==========  =======  =====  ================  =================================
 
 Runs r12 to r20 rebuilt the designs from clean checkouts and gave the same
@@ -266,3 +268,48 @@ layout change (run u01).
 The README's table keeps the closed design, its late change and the two
 derivatives, and the results page gives every part's column.
 CI builds the shared sources first and then runs three lanes side by side.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the entry into reset in every part.
+``smp_ready`` now falls at core edge ``A + 2`` and the AXI readies at the
+``axi_clk`` edge before the first one in reset, so that no sample or AXI
+request is taken at an edge at which the logic sees reset, and a request
+that the fabric bridge holds across the reset is taken after it and
+answered.
+The low-power macro models judge their gated clock pins only while
+``scan_en`` is 0, so a scan shift run with them no longer stops.
+The change is in the RTL of the closed design, from which every part is
+built, so all seven designs were laid out again (run r23) and signed off
+from a clean checkout of commit b5beb36 (run r25), after a first
+clean-checkout run had failed four of them (run r24).
+
+The specification and the interface description give the cycle in which
+each ready falls, and they now state when an automatic swap request is
+raised and which clear commands it lets through, when a register write,
+command or read acts, and what becomes of a request left unanswered at
+reset.
+The testbench's reset run holds a write and a read across a reset in each
+cycle of their handshake at both ``axi_clk`` phases, judges every reset of
+every run against the ready and transfer rules, and shifts and captures
+before its first checked run; two failing cases show it failing without
+each mend.
+
+The late change's cone patch now takes an old net for a new one only if it
+reads nothing that the new net does not, which its equal values on the
+patterns had let through on the new layout, and it gives SLVT to the paths
+into the overflow flags within 150 ps, which the interrupt's ``irq``
+extends.
+The interrupt's next states name the new layout's nets, and ``INT_ENABLE``
+bit 2 takes spares of the read multiplexer.
+The 1 GHz grade's spare trial (run t01) names lines and nets of release 1.6
+and runs at commit 14140cf.
+The interrupt's metal-only change now ends a branch on the old net's
+segment wherever it has one, and the low-power models read the top's
+``scan_en`` only where a bench defines ``AMAP_TOP_SCAN_EN`` (run r24).
+The setup at SS is +89.0 ps for the closed design and the late change,
++58.7 ps for the interrupt, +82.6 ps for the grade at 1.0 ns, +117.5,
++102.9 and +223.8 ps for the low-power revision and its derivatives
+(run r25).
+

@@ -551,3 +551,33 @@ A record of each run stands beside this table.
      - 0
      - 5,828 / 5,834 / 5,834 / 5,997 / 5,838 / 5,875 / 5,043 um2
      - `r22 release 1.6 <r22_release_1_6.rst>`_
+   * - r23
+     - b981c38 to 98bfc15, reused build
+     - seven designs laid out again after the ready change; late change's equivalence and the interrupt's irq mended
+     - +89.0 / -31.8 / +59.0 (closed / interrupt first / interrupt mended)
+     - 0
+     - +15.3 / +8.3
+     - 0
+     - not run
+     - 5,848 um2 (closed)
+     - `r23 ready outputs ahead of reset <r23_reset_readies.rst>`_
+   * - r24
+     - 11dc5af, a041fe0, 03038b7
+     - first clean-checkout sign-off of release 1.7: three PASS, the interrupt's routing and three macro model checks failed
+     - +89.0 / +89.0 / +82.6 (closed / late change / grade)
+     - 0
+     - +15.3 / +8.3 / +10.6
+     - 0
+     - 5 router markers (interrupt)
+     - 5,848 / 5,855 / 6,015 um2
+     - `r24 first sign-off of release 1.7 <r24_release_1_7_first.rst>`_
+   * - r25
+     - b5beb36
+     - release 1.7 sign-off of seven designs, SIGNOFF PASS seven times, record written
+     - +89.0 / +89.0 / +58.7 / +82.6 / +117.5 / +102.9 / +223.8 (closed / late change / interrupt / grade / low power / compact / 8-bit)
+     - 0
+     - +15.3 / +8.3 / +8.3 / +10.6 / +17.5 / +17.7 / +17.9
+     - 0
+     - 0
+     - 5,848 / 5,855 / 5,855 / 6,015 / 5,843 / 5,864 / 5,048 um2
+     - `r25 release 1.7 <r25_release_1_7.rst>`_

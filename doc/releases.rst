@@ -44,7 +44,7 @@ late change    none        \-       r11    a0fe159, on       ``altair_map_eco``
                                                              ``altair_map_compact``
 1.6            v1.6        14140cf  r22    1e61b0b           the above,
                                                              ``altair_map_8bit``
-1.7            v1.7        (below)  r25    b5beb36           the same seven, laid out again
+1.7            v1.7        6874c85  r25    b5beb36           the same seven, laid out again
                                                              after the ready change
 =============  ==========  =======  =====  ================  =================================
 

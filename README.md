@@ -11,7 +11,7 @@ derivative), and forwards its 400 MHz AXI clock to the fabric bridge on
 
 <img src="doc/images/routed.png" alt="routed layout of the closed design" width="400">
 
-**Status: signed off, release 1.7 (tag `v1.7`, commit given in the [release history](doc/releases.rst), which records run r25).**
+**Status: signed off, release 1.7 (tag `v1.7`, commit 6874c85, which records run r25).**
 `make signoff` from a clean checkout of commit b5beb36 (run r25, 91.9 minutes
 on 8 threads) ended with `SIGNOFF PASS` for the closed design, the late
 change, the overflow interrupt (a metal-only change), the 1 GHz grade's
